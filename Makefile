@@ -1,0 +1,32 @@
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+REV ?= a
+
+include flow/dec_lane.mk
+include flow/daffodil_dec.mk
+
+.PHONY: all ci model-test cases function-top function-lane early-lane early-top signoff
+
+all: lane-place top-floorplan
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# vectors for the testbench, written by the reference model
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+function-top:
+	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top
+
+function-lane:
+	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/ci-lane
+
+early-lane: lane-place
+	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_WORK)/placed.odb --out $(BUILD)/signoff/early-lane
+
+early-top: top-synth
+	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v --out $(BUILD)/signoff/early-top
+
+ci: model-test function-lane function-top lane-check early-lane early-top

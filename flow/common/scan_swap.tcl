@@ -1,0 +1,65 @@
+# Replaces every DFFHQNx<n> by its scan twin SDFHx<n> of the same Vt, keeping
+# the instance name, and ties SE to the scan enable port. SI stays open until
+# the chains are stitched. Instances whose name matches a pattern in skip
+# (synchronizer stages) keep their plain flop.
+proc scan_swap_flops {enable_port {skip {}}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  if {$enable_net eq "NULL"} {
+    utl::error FLW 801 "scan enable port $enable_port has no net"
+  }
+
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+      continue
+    }
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      incr kept
+      continue
+    }
+
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      utl::error FLW 802 "no scan twin SDFHx${drive}_ASAP7_75t_$vt for $name"
+    }
+
+    # the replacement takes the old name, so the old one is renamed first
+    set connections {}
+    foreach pin {D CLK QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    $inst rename ${name}_plain
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    odb::dbInst_destroy $inst
+    incr swapped
+  }
+
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+      incr left
+    }
+  }
+  utl::info FLW 803 "scan swap: $swapped flops replaced, $kept skipped, $left plain flops left"
+  if {$left != $kept} {
+    utl::error FLW 804 "scan swap: [expr {$left - $kept}] flops have no scan twin"
+  }
+}

@@ -1,0 +1,50 @@
+export DESIGN_NAME = daffodil_dec
+export PLATFORM = asap7
+export REVISION ?= a
+
+# sources
+# every RTL file but the lane's own units
+TOP_RTL ?= $(sort $(filter-out rtl/dec_lane.sv rtl/lane_% rtl/uf_%,$(wildcard rtl/*.sv)))
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = constraints/daffodil_dec.sdc
+
+# lane views
+# the lane's Liberty names its ports once it exists, and a stub read from its RTL does before
+LANE_VIEWS ?= build/dec_lane/$(REVISION)
+LANE_STUB ?= build/daffodil_dec/$(REVISION)/dec_lane_stub.v
+ifneq ($(wildcard $(LANE_VIEWS)/dec_lane.lef),)
+  export ADDITIONAL_LEFS = $(LANE_VIEWS)/dec_lane.lef
+endif
+ifneq ($(wildcard $(LANE_VIEWS)/dec_lane_slow.lib),)
+  export ADDITIONAL_LIBS = $(LANE_VIEWS)/dec_lane_slow.lib
+else
+  export VERILOG_FILES += $(LANE_STUB)
+endif
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = dec_lane
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# the netlist is frozen at revision A and revision B is reached by ECO, so mapping aims at 1.0 GHz
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/daffodil_dec/die.tcl
+export FOOTPRINT_TCL = flow/daffodil_dec/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/daffodil_dec/scan_flops.tcl
+export PDN_TCL = flow/daffodil_dec/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1
+
+# placement
+# pins are placed again after global placement, within the floorplan's edge constraints
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = flow/daffodil_dec/scan_chains.tcl

@@ -1,0 +1,61 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+LANE_REV ?= a
+LANE_CORES ?= 6
+LANE_WORK = $(abspath $(BUILD))/dec_lane/$(LANE_REV)
+LANE_RESULTS = $(LANE_WORK)/results/asap7/dec_lane/base
+LANE_CONFIG = $(abspath flow/dec_lane/config.mk)
+
+# The platform sets its own list, so the whole list is given on the command
+# line. DFFHQx4 has no scan twin and would stop the scan flop swap.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT and RVT only. SLVT stays loaded for timing repair and
+# for the revision B ECO, which would otherwise find the 25% cap used up.
+LANE_SYNTH_DONT_USE = $(LANE_DONT_USE) *_ASAP7_75t_SL
+
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
+	NUM_CORES=$(LANE_CORES) REVISION=$(LANE_REV) \
+	DONT_USE_CELLS="$(LANE_DONT_USE)"
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-trial lane-timing
+
+lane-synth:
+	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)" synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/synth.v
+
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_WORK)/floorplan.odb
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/placed.odb
+	cp $(LANE_RESULTS)/3_place.sdc $(LANE_WORK)/placed.sdc
+
+lane-abstract: lane-place
+	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
+		ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
+	cp $(LANE_RESULTS)/dec_lane.lef $(LANE_WORK)/dec_lane.lef
+
+lane-check: lane-place
+	LANE_DB=$(LANE_WORK)/placed.odb LANE_CONFIG=$(LANE_CONFIG) \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# trial synthesis of one unit at one window depth
+TRIAL_TOP ?= uf_array
+TRIAL_W ?= 12
+lane-trial:
+	$(LANE_ORFS) DESIGN_NAME=$(TRIAL_TOP) DESIGN_NICKNAME=trial \
+		FLOW_VARIANT=$(TRIAL_TOP)_w$(TRIAL_W) \
+		VERILOG_TOP_PARAMS="WINDOW_ROUNDS $(TRIAL_W)" \
+		DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)" synth
+
+# slow-corner setup timing of a placed stage, at the revision's period
+TIMING_STAGE ?= 3_3_place_gp
+TIMING_REV ?= $(LANE_REV)
+lane-timing:
+	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/report_timing.tcl) \
+		TIMING_STAGE=$(TIMING_STAGE) REVISION=$(TIMING_REV) \
+		RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$(TIMING_REV)

@@ -1,0 +1,1833 @@
+`timescale 1ns/1ps
+
+module daffodil_tb;
+
+  localparam int LANES = 8;
+  localparam int STIM_DEPTH = 16384;
+  localparam int WORD_DEPTH = 16384;
+  localparam int REGISTER_DEPTH = 256;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_LANE_EN = 12'h004;
+  localparam logic [11:0] ADDR_GAP = 12'h008;
+  localparam logic [11:0] ADDR_DROPPED = 12'h00C;
+  localparam logic [11:0] ADDR_WEIGHT = 12'h040;
+  localparam logic [11:0] ADDR_LANE = 12'h100;
+  localparam int OFFSET_STEPS = 'h00;
+  localparam int OFFSET_CYCLES = 'h04;
+  localparam int OFFSET_ROUNDS = 'h08;
+  localparam int OFFSET_LATE = 'h0C;
+  localparam int OFFSET_DUPS = 'h10;
+
+  localparam real APB_PERIOD = 10.0;
+  localparam real APB_PHASE = 3.7;
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real APB_RESET_NS = 100.0;
+  localparam int CORE_CLEAR_CYCLES = 16;
+  localparam int APB_CLEAR_CYCLES = 3;
+  localparam real APB_SEES_CORE_RESET_NS = 40.0;
+
+  localparam int ROUND_GOAL = 320;
+  localparam int STEP_GOAL = 1920;
+  localparam int LATENCY_GOAL = 1960;
+
+  localparam int APB_OK = 0;
+  localparam int APB_ERROR = 1;
+  localparam int APB_ABORTED = 2;
+  localparam int APB_TIMEOUT = 3;
+
+  localparam int MODE_VECTORS = 0;
+  localparam int MODE_ZERO = 1;
+  localparam int MODE_FREE = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam logic [7:0] WEIGHT_RESET = 8'h44;
+
+  // clocks
+
+  real clk_period = 1.04167;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0)
+      clk_period = 1.04167;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // apb_clk starts on an odd phase so that no edge of the two clocks lines up by construction
+  initial begin
+    #(APB_PHASE);
+    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // design under test
+
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic rec_valid = 1'b0;
+  logic [71:0] rec_data = '0;
+  wire rec_ready;
+  wire corr_valid;
+  logic corr_ready = 1'b0;
+  wire [31:0] corr_data;
+  wire [7:0] corr_logical;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  daffodil_dec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .corr_valid(corr_valid),
+    .corr_ready(corr_ready),
+    .corr_data(corr_data),
+    .corr_logical(corr_logical),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  int seed = 1;
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  int failures = 0;
+  bit finished = 1'b0;
+  longint deadline = 0;
+  string deadline_reason = "";
+
+  int window = 12;
+  int half = 6;
+  int cap = 1880;
+  logic [31:0] expected_id = 32'hDAF0_010C;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %s: %s (at %0.3f ns, clk cycle %0d)", test_name, text, $realtime, cycle);
+    if (failures >= 25 && !finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: stopped after %0d failed checks", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void conclude();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic logic [11:0] weight_address(int lane);
+    return ADDR_WEIGHT + 12'(4 * lane);
+  endfunction
+
+  function automatic logic [11:0] lane_address(int lane, int offset);
+    return ADDR_LANE + 12'(32 * lane + offset);
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    int lane;
+    if (address == ADDR_ID) return "ID";
+    if (address == ADDR_LANE_EN) return "LANE_EN";
+    if (address == ADDR_GAP) return "GAP";
+    if (address == ADDR_DROPPED) return "DROPPED";
+    if (address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 32 && address[1:0] == 0)
+      return $sformatf("WEIGHT[%0d]", (address - ADDR_WEIGHT) / 4);
+    if (address >= ADDR_LANE && address < ADDR_LANE + 256) begin
+      lane = (address - ADDR_LANE) / 32;
+      case ((address - ADDR_LANE) % 32)
+        OFFSET_STEPS: return $sformatf("STEPS[%0d]", lane);
+        OFFSET_CYCLES: return $sformatf("CYCLES[%0d]", lane);
+        OFFSET_ROUNDS: return $sformatf("ROUNDS[%0d]", lane);
+        OFFSET_LATE: return $sformatf("LATE[%0d]", lane);
+        OFFSET_DUPS: return $sformatf("DUPS[%0d]", lane);
+        default: ;
+      endcase
+    end
+    return $sformatf("unused 0x%03h", address);
+  endfunction
+
+  function automatic string describe(logic [31:0] word);
+    return $sformatf("%08h (bit31 %0d lane %0d reserved %0d overrun %0d last %0d mask %05h round %02h)",
+                     word, word[31], word[30:28], word[27], word[26], word[25], word[24:8], word[7:0]);
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      APB_OK: return "OKAY";
+      APB_ERROR: return "apb_pslverr";
+      APB_ABORTED: return "cut by apb_rst_n";
+      default: return "a time-out";
+    endcase
+  endfunction
+
+  // vectors
+
+  logic [95:0] stim [STIM_DEPTH];
+  logic [31:0] expected_file [WORD_DEPTH];
+  logic [43:0] register_file [REGISTER_DEPTH];
+  logic [11:0] frame_file [1];
+  int stim_records = 0;
+  int stim_last_record = -1;
+  int stim_apb_items = 0;
+  longint stim_idle_sum = 0;
+  logic [LANES-1:0] stim_lanes = '0;
+
+  task automatic load_vectors(string name);
+    string stem;
+    stem = {cases_dir, "/", name};
+    foreach (stim[i]) stim[i] = '1;
+    foreach (expected_file[i]) expected_file[i] = '1;
+    foreach (register_file[i]) register_file[i] = '1;
+    frame_file[0] = '1;
+    $readmemh({stem, ".stim.hex"}, stim);
+    $readmemh({stem, ".exp.hex"}, expected_file);
+    $readmemh({stem, ".reg.hex"}, register_file);
+    $readmemh({stem, ".frame.hex"}, frame_file);
+    if (stim[0] === '1)
+      fail($sformatf("%s.stim.hex is missing or empty", stem));
+    if (expected_file[0] === '1)
+      fail($sformatf("%s.exp.hex is missing or holds no word", stem));
+    if (register_file[0] === '1)
+      fail($sformatf("%s.reg.hex is missing or empty", stem));
+    if (frame_file[0] === '1)
+      fail($sformatf("%s.frame.hex is missing or empty", stem));
+
+    stim_records = 0;
+    stim_last_record = -1;
+    stim_apb_items = 0;
+    stim_idle_sum = 0;
+    stim_lanes = '0;
+    for (int i = 0; i < STIM_DEPTH && stim[i][79:72] != 8'hFF; i++) begin
+      stim_idle_sum += longint'(stim[i][95:80]);
+      if (stim[i][79:72] == 8'h00) begin
+        stim_records++;
+        stim_last_record = i;
+        stim_lanes[stim[i][71:69]] = 1'b1;
+      end else if (stim[i][79:72] == 8'h01 || stim[i][79:72] == 8'h02) begin
+        stim_apb_items++;
+      end else if (stim[i][79:72] != 8'h03) begin
+        fail($sformatf("%s.stim.hex line %0d has the unknown opcode %02h", stem, i + 1, stim[i][79:72]));
+      end
+    end
+
+    for (int i = 0; i < REGISTER_DEPTH && register_file[i] !== '1; i++)
+      if (register_file[i][43:32] == ADDR_ID) begin
+        expected_id = register_file[i][31:0];
+        window = int'(register_file[i][7:0]);
+      end
+    if (window < 8 || window > 16 || window % 2 != 0) begin
+      fail($sformatf("%s.reg.hex gives the window depth %0d", stem, window));
+      window = 12;
+    end
+    half = window / 2;
+    cap = 160 * window - 40;
+    $display("vectors %s: %0d records, %0d APB items, window %0d", name, stim_records, stim_apb_items, window);
+  endtask
+
+  // scoreboard
+
+  logic [31:0] expected_words [LANES][$];
+  int word_mode = MODE_FREE;
+  int mode_after_reset = MODE_FREE;
+  bit monitor_on = 1'b0;
+  bit clean_only = 1'b0;
+  bit latency_on = 1'b0;
+  logic [16:0] frame [LANES];
+  int words_seen [LANES];
+  int words_total = 0;
+  int steps_seen [LANES];
+  int overrun_steps [LANES];
+  int overrun_words = 0;
+  int step_position [LANES];
+  logic [7:0] step_round [LANES];
+  bit step_overrun [LANES];
+  longint first_word_cycle [LANES];
+  longint last_word_cycle [LANES];
+  longint last_word_any = 0;
+  bit zero_round_known [LANES];
+  logic [7:0] zero_next_round [LANES];
+  bit first_stamp_known [LANES];
+  logic [4:0] first_stamp [LANES];
+  int rounds_accepted [LANES];
+  logic [4:0] last_stamp [LANES];
+  bit last_stamp_known [LANES];
+  longint stamp_accept_cycle [LANES][32];
+  int records_accepted = 0;
+  int latency_worst = 0;
+  int latency_samples = 0;
+  bit hold_pending = 1'b0;
+  logic [31:0] hold_data = '0;
+  bit logical_mismatch = 1'b0;
+  bit mirror_on = 1'b0;
+  logic [27:0] mirror_words [LANES][$];
+  int mirror_compared = 0;
+
+  function automatic void clear_scoreboard();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_words[lane].delete();
+      frame[lane] = '0;
+      words_seen[lane] = 0;
+      steps_seen[lane] = 0;
+      overrun_steps[lane] = 0;
+      step_position[lane] = 0;
+      step_round[lane] = '0;
+      step_overrun[lane] = 1'b0;
+      first_word_cycle[lane] = -1;
+      last_word_cycle[lane] = -1;
+      zero_round_known[lane] = 1'b0;
+      zero_next_round[lane] = '0;
+      first_stamp_known[lane] = 1'b0;
+      first_stamp[lane] = '0;
+      rounds_accepted[lane] = 0;
+      last_stamp[lane] = '0;
+      last_stamp_known[lane] = 1'b0;
+      for (int stamp = 0; stamp < 32; stamp++)
+        stamp_accept_cycle[lane][stamp] = -1;
+      mirror_words[lane].delete();
+    end
+    mirror_compared = 0;
+    words_total = 0;
+    overrun_words = 0;
+    hold_pending = 1'b0;
+    logical_mismatch = 1'b0;
+  endfunction
+
+  function automatic void fill_expected();
+    for (int lane = 0; lane < LANES; lane++)
+      expected_words[lane].delete();
+    for (int i = 0; i < WORD_DEPTH && expected_file[i] !== 32'hFFFF_FFFF; i++)
+      expected_words[expected_file[i][30:28]].push_back(expected_file[i]);
+  endfunction
+
+  function automatic int expected_left();
+    int count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      count += expected_words[lane].size();
+    return count;
+  endfunction
+
+  // every lane gets the same records in mirror traffic, so word k of every lane must be the same
+  function automatic void mirror_take(int lane, logic [27:0] word);
+    mirror_words[lane].push_back(word);
+    for (int other = 0; other < LANES; other++)
+      if (mirror_words[other].size() == 0)
+        return;
+    for (int other = 1; other < LANES; other++)
+      if (mirror_words[other][0] !== mirror_words[0][0])
+        fail($sformatf("mirror word %0d: lane %0d gave %s, lane 0 gave %s", mirror_compared, other,
+                       describe({4'(other), mirror_words[other][0]}), describe({4'h0, mirror_words[0][0]})));
+    for (int other = 0; other < LANES; other++)
+      void'(mirror_words[other].pop_front());
+    mirror_compared++;
+  endfunction
+
+  function automatic void take_word(logic [31:0] word);
+    int lane;
+    logic [7:0] round;
+    logic [16:0] mask;
+    logic last;
+    logic overrun;
+    logic [4:0] issuing;
+    logic [31:0] expected;
+    lane = int'(word[30:28]);
+    round = word[7:0];
+    mask = word[24:8];
+    last = word[25];
+    overrun = word[26];
+
+    words_seen[lane]++;
+    words_total++;
+    last_word_any = cycle;
+    if (first_word_cycle[lane] < 0)
+      first_word_cycle[lane] = cycle;
+    last_word_cycle[lane] = cycle;
+    frame[lane] = frame[lane] ^ mask;
+
+    if (word[31] !== 1'b0)
+      fail($sformatf("corr_data bit 31 is set: %s", describe(word)));
+    if (word[27] !== 1'b0)
+      fail($sformatf("reserved bit 27 is set: %s", describe(word)));
+
+    // step structure
+    if (step_position[lane] > 0 && round != step_round[lane] + 8'd1)
+      fail($sformatf("lane %0d: round %02h follows %02h within a step: %s", lane, round, step_round[lane], describe(word)));
+    if (step_position[lane] > 0 && overrun != step_overrun[lane])
+      fail($sformatf("lane %0d: the overrun bit changes within a step: %s", lane, describe(word)));
+    if (last != (step_position[lane] == half - 1))
+      fail($sformatf("lane %0d: word %0d of its step has last = %0d: %s", lane, step_position[lane] + 1, last, describe(word)));
+    if (step_position[lane] == 0)
+      step_overrun[lane] = overrun;
+    step_round[lane] = round;
+    if (overrun)
+      overrun_words++;
+    if (last) begin
+      steps_seen[lane]++;
+      if (overrun)
+        overrun_steps[lane]++;
+      step_position[lane] = 0;
+    end else begin
+      step_position[lane]++;
+    end
+
+    if (clean_only && mask != 0)
+      fail($sformatf("lane %0d: nonzero mask on an error-free stream: %s", lane, describe(word)));
+
+    if (latency_on && last) begin
+      issuing = round[4:0] + 5'(half);
+      if (stamp_accept_cycle[lane][issuing] < 0) begin
+        fail($sformatf("lane %0d: no record with stamp %0d issued the step ending with %s", lane, issuing, describe(word)));
+      end else begin
+        latency_samples++;
+        if (int'(cycle - stamp_accept_cycle[lane][issuing]) > latency_worst)
+          latency_worst = int'(cycle - stamp_accept_cycle[lane][issuing]);
+      end
+    end
+
+    if (mirror_on)
+      mirror_take(lane, word[27:0]);
+
+    case (word_mode)
+      MODE_VECTORS: begin
+        if (expected_words[lane].size() == 0) begin
+          fail($sformatf("lane %0d: unexpected word %s", lane, describe(word)));
+        end else begin
+          expected = expected_words[lane].pop_front();
+          if (word !== expected)
+            fail($sformatf("lane %0d word %0d: got %s, expected %s", lane, words_seen[lane], describe(word), describe(expected)));
+        end
+      end
+      MODE_ZERO: begin
+        if (mask != 0 || overrun)
+          fail($sformatf("lane %0d: error-free stream gave %s", lane, describe(word)));
+        if (!zero_round_known[lane]) begin
+          if (!first_stamp_known[lane])
+            fail($sformatf("lane %0d: word %s with no record since reset", lane, describe(word)));
+          else if (round[4:0] != first_stamp[lane])
+            fail($sformatf("lane %0d: first word %s, but the stream began with stamp %0d", lane, describe(word), first_stamp[lane]));
+          zero_round_known[lane] = 1'b1;
+          zero_next_round[lane] = round;
+        end
+        if (round != zero_next_round[lane])
+          fail($sformatf("lane %0d: round %02h where %02h was due: %s", lane, round, zero_next_round[lane], describe(word)));
+        zero_next_round[lane] = round + 8'd1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // output monitors
+
+  always @(posedge clk) begin
+    if (monitor_on && rst_n) begin
+      if (hold_pending) begin
+        if (corr_valid !== 1'b1)
+          fail($sformatf("corr_valid fell while corr_ready was low (word %s)", describe(hold_data)));
+        else if (corr_data !== hold_data)
+          fail($sformatf("corr_data changed while corr_ready was low: %s became %s", describe(hold_data), describe(corr_data)));
+      end
+      hold_pending = corr_valid && !corr_ready;
+      hold_data = corr_data;
+      if (corr_valid && corr_ready)
+        take_word(corr_data);
+    end else begin
+      hold_pending = 1'b0;
+    end
+  end
+
+  // the frame moves at the edge that transfers the word, so corr_logical is compared half a cycle later
+  always @(negedge clk) begin
+    logic [7:0] logical;
+    if (monitor_on && rst_n) begin
+      for (int lane = 0; lane < LANES; lane++)
+        logical[lane] = frame[lane][0];
+      if (corr_logical !== logical) begin
+        if (!logical_mismatch)
+          fail($sformatf("corr_logical is %02h, the words sent so far give %02h", corr_logical, logical));
+        logical_mismatch = 1'b1;
+      end else begin
+        logical_mismatch = 1'b0;
+      end
+      if (clean_only && corr_logical !== 8'h00)
+        fail($sformatf("corr_logical is %02h on an error-free run", corr_logical));
+    end
+  end
+
+  always @(posedge clk) begin
+    int lane;
+    int stamp;
+    if (rst_n && rec_valid && rec_ready) begin
+      lane = int'(rec_data[71:69]);
+      stamp = int'(rec_data[68:64]);
+      records_accepted++;
+      if (rec_data[63:49] == 0) begin
+        stamp_accept_cycle[lane][stamp] = cycle;
+        rounds_accepted[lane]++;
+        last_stamp[lane] = rec_data[68:64];
+        last_stamp_known[lane] = 1'b1;
+        if (!first_stamp_known[lane]) begin
+          first_stamp_known[lane] = 1'b1;
+          first_stamp[lane] = rec_data[68:64];
+        end
+      end
+    end
+  end
+
+  // outputs in reset
+
+  int core_reset_cycles = 0;
+  int apb_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > CORE_CLEAR_CYCLES) begin
+        if (rec_ready !== 1'b0)
+          fail("rec_ready is high while rst_n is asserted");
+        if (corr_valid !== 1'b0)
+          fail("corr_valid is high while rst_n is asserted");
+        if (corr_logical !== 8'h00)
+          fail($sformatf("corr_logical is %02h while rst_n is asserted", corr_logical));
+      end
+    end else begin
+      core_reset_cycles = 0;
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_reset_cycles++;
+      if (apb_reset_cycles > APB_CLEAR_CYCLES && apb_pready !== 1'b0)
+        fail("apb_pready is high while apb_rst_n is asserted");
+    end else begin
+      apb_reset_cycles = 0;
+    end
+  end
+
+  always @(posedge clk)
+    if (deadline != 0 && cycle > deadline && !finished) begin
+      fail($sformatf("watchdog: %s did not finish in time", deadline_reason));
+      conclude();
+    end
+
+  // corr_ready
+
+  int ready_mode = READY_HIGH;
+  int ready_percent = 100;
+
+  always @(negedge clk)
+    case (ready_mode)
+      READY_LOW: corr_ready = 1'b0;
+      READY_RANDOM: corr_ready = random_below(100) < ready_percent;
+      default: corr_ready = 1'b1;
+    endcase
+
+  // resets
+
+  int core_epoch = 0;
+  int apb_epoch = 0;
+  real core_asserted_at = 0.0;
+  real core_released_at = 0.0;
+  real apb_asserted_at = 0.0;
+
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    core_epoch++;
+    core_asserted_at = $realtime;
+    monitor_on = 1'b0;
+    rec_valid = 1'b0;
+    clear_scoreboard();
+  endfunction
+
+  function automatic void release_core_reset();
+    rst_n = 1'b1;
+    core_released_at = $realtime;
+    word_mode = mode_after_reset;
+    monitor_on = 1'b1;
+  endfunction
+
+  logic apb_busy = 1'b0;
+
+  function automatic void assert_apb_reset();
+    apb_rst_n = 1'b0;
+    apb_epoch++;
+    apb_asserted_at = $realtime;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+  endfunction
+
+  function automatic void release_apb_reset();
+    apb_rst_n = 1'b1;
+  endfunction
+
+  function automatic bit near_apb_edge(real when);
+    real phase;
+    phase = when - APB_PHASE;
+    phase = phase - APB_PERIOD / 2.0 * $floor(phase / (APB_PERIOD / 2.0));
+    return phase < 0.05 || phase > APB_PERIOD / 2.0 - 0.05;
+  endfunction
+
+  task automatic wait_until(real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // record driver; every call starts at a falling edge of clk
+
+  task automatic drive_record(logic valid, logic [71:0] data, int epoch);
+    logic ready_seen;
+    ready_seen = rec_ready;
+    rec_valid = valid;
+    if (valid)
+      rec_data = data;
+    #(clk_period / 4.0);
+    if (epoch == core_epoch && rst_n && rec_ready !== ready_seen)
+      fail($sformatf("rec_ready went from %0d to %0d after rec_valid was driven to %0d in the same cycle", ready_seen, rec_ready, valid));
+  endtask
+
+  task automatic offer_record(logic [71:0] data, int epoch, output bit taken);
+    taken = 1'b0;
+    drive_record(1'b1, data, epoch);
+    forever begin
+      @(posedge clk);
+      if (epoch != core_epoch)
+        return;
+      if (rec_ready) begin
+        taken = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // returns 0 when a core reset ends the thread
+  task automatic idle_records(int count, int epoch, output bit alive);
+    alive = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (epoch != core_epoch)
+        return;
+      drive_record(1'b0, '0, epoch);
+      @(negedge clk);
+    end
+    alive = epoch == core_epoch;
+  endtask
+
+  // APB requester; a transfer starts on a falling edge of apb_clk unless start_now is set
+
+  int apb_start_count = 0;
+  int apb_setup_count = 0;
+  int apb_last_cycles = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit start_now,
+                            output int status, output logic [31:0] read_data, output real done_at);
+    int epoch;
+    int waited;
+    status = APB_ABORTED;
+    read_data = '0;
+    done_at = $realtime;
+    if (!start_now) begin
+      @(negedge apb_clk);
+      while (apb_busy)
+        @(negedge apb_clk);
+    end
+    epoch = apb_epoch;
+    if (!apb_rst_n)
+      return;
+    apb_busy = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : random32();
+    apb_start_count++;
+
+    @(posedge apb_clk);
+    if (epoch != apb_epoch)
+      return;
+    apb_setup_count++;
+    @(negedge apb_clk);
+    if (epoch != apb_epoch)
+      return;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (epoch != apb_epoch)
+        return;
+      waited++;
+      if (apb_pready) begin
+        status = apb_pslverr ? APB_ERROR : APB_OK;
+        read_data = apb_prdata;
+        done_at = $realtime;
+        break;
+      end
+      if (waited > 100) begin
+        status = APB_TIMEOUT;
+        done_at = $realtime;
+        fail($sformatf("APB %s of %s got no apb_pready in 100 cycles", write ? "write" : "read", register_name(address)));
+        break;
+      end
+    end
+    apb_last_cycles = waited + 1;
+    @(negedge apb_clk);
+    if (epoch == apb_epoch) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_busy = 1'b0;
+    end
+  endtask
+
+  task automatic apb_write_ok(logic [11:0] address, logic [31:0] data);
+    int status;
+    logic [31:0] ignored;
+    real done_at;
+    apb_access(1'b1, address, data, 1'b0, status, ignored, done_at);
+    if (status != APB_OK)
+      fail($sformatf("APB write of %08h to %s ended with %s", data, register_name(address), status_name(status)));
+  endtask
+
+  task automatic apb_read_ok(logic [11:0] address, output logic [31:0] data);
+    int status;
+    real done_at;
+    apb_access(1'b0, address, '0, 1'b0, status, data, done_at);
+    if (status != APB_OK)
+      fail($sformatf("APB read of %s ended with %s", register_name(address), status_name(status)));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string context_text);
+    logic [31:0] value;
+    apb_read_ok(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: %s reads %08h, expected %08h", context_text, register_name(address), value, expected));
+  endtask
+
+  // stimulus from the vectors
+
+  int stim_index = 0;
+  bit stim_done = 1'b0;
+
+  task automatic run_stimulus(int epoch, int stretch);
+    logic [95:0] item;
+    int idle;
+    bit alive;
+    bit taken;
+    logic [31:0] value;
+    stim_done = 1'b0;
+    @(negedge clk);
+    for (int index = 0; index < STIM_DEPTH; index++) begin
+      item = stim[index];
+      stim_index = index;
+      if (item[79:72] == 8'hFF)
+        break;
+      if (item[79:72] != 8'h00)
+        idle = int'(item[95:80]);
+      else if (stretch < 0 && stim_apb_items == 0)
+        idle = 0;
+      else
+        idle = int'(item[95:80]) + (stretch > 0 ? stretch : 0);
+      idle_records(idle, epoch, alive);
+      if (!alive)
+        return;
+      case (item[79:72])
+        8'h00: begin
+          offer_record(item[71:0], epoch, taken);
+          if (!taken)
+            return;
+          @(negedge clk);
+        end
+        8'h01: begin
+          drive_record(1'b0, '0, epoch);
+          apb_write_ok(item[43:32], item[31:0]);
+          @(negedge clk);
+        end
+        8'h02: begin
+          drive_record(1'b0, '0, epoch);
+          apb_read_ok(item[43:32], value);
+          if (value !== item[31:0])
+            fail($sformatf("stimulus line %0d: %s reads %08h, expected %08h", index + 1, register_name(item[43:32]), value, item[31:0]));
+          @(negedge clk);
+        end
+        8'h03: begin
+          drive_record(1'b0, '0, epoch);
+          drain(epoch);
+        end
+        default: ;
+      endcase
+      if (epoch != core_epoch)
+        return;
+    end
+    drive_record(1'b0, '0, epoch);
+    stim_index = STIM_DEPTH;
+    stim_done = 1'b1;
+  endtask
+
+  // waits until every expected word has left, or until no word has left for a while
+  task automatic drain(int epoch);
+    longint quiet_limit;
+    quiet_limit = 4 * cap + 2000;
+    while (epoch == core_epoch && expected_left() > 0) begin
+      @(negedge clk);
+      if (cycle - last_word_any > quiet_limit && ready_mode == READY_HIGH)
+        break;
+      if (cycle - last_word_any > 4 * quiet_limit)
+        break;
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic settle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic check_words_left();
+    for (int lane = 0; lane < LANES; lane++)
+      if (expected_words[lane].size() != 0)
+        fail($sformatf("lane %0d: %0d words never left, the first is %s", lane, expected_words[lane].size(),
+                       describe(expected_words[lane][0])));
+  endtask
+
+  task automatic check_register_file();
+    logic [31:0] value;
+    for (int i = 0; i < REGISTER_DEPTH && register_file[i] !== '1; i++) begin
+      apb_read_ok(register_file[i][43:32], value);
+      if (value !== register_file[i][31:0])
+        fail($sformatf("final %s reads %08h, expected %08h", register_name(register_file[i][43:32]), value, register_file[i][31:0]));
+    end
+  endtask
+
+  task automatic check_frame_file();
+    if (corr_logical !== frame_file[0][7:0])
+      fail($sformatf("final corr_logical is %02h, expected %02h", corr_logical, frame_file[0][7:0]));
+  endtask
+
+  // STEPS and CYCLES against the words seen since the last core reset
+  task automatic check_step_counters();
+    logic [31:0] steps;
+    logic [31:0] cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read_ok(lane_address(lane, OFFSET_STEPS), steps);
+      apb_read_ok(lane_address(lane, OFFSET_CYCLES), cycles);
+      if (steps[15:0] != 16'(steps_seen[lane]))
+        fail($sformatf("STEPS[%0d] counts %0d steps, %0d last words left the lane", lane, steps[15:0], steps_seen[lane]));
+      if (steps[31:16] != 16'(overrun_steps[lane]))
+        fail($sformatf("STEPS[%0d] counts %0d overrun steps, %0d steps left with the overrun bit", lane, steps[31:16], overrun_steps[lane]));
+      if (cycles[15:12] != 0 || cycles[31:28] != 0)
+        fail($sformatf("CYCLES[%0d] = %08h has bits outside its fields", lane, cycles));
+      if (cycles[11:0] > cycles[27:16])
+        fail($sformatf("CYCLES[%0d] = %08h: the last step is longer than the longest", lane, cycles));
+      if (int'(cycles[27:16]) > cap)
+        fail($sformatf("CYCLES[%0d] = %08h: a step ran past the cap of %0d cycles", lane, cycles, cap));
+      if (steps_seen[lane] > 0 && cycles[11:0] == 0)
+        fail($sformatf("CYCLES[%0d] = %08h after %0d steps", lane, cycles, steps_seen[lane]));
+    end
+  endtask
+
+  task automatic finish_vectors();
+    settle(200);
+    $display("%0d words compared, %0d records accepted", words_total, records_accepted);
+    check_words_left();
+    check_register_file();
+    check_step_counters();
+    check_frame_file();
+  endtask
+
+  task automatic run_vectors(string name, int stretch);
+    int epoch;
+    epoch = core_epoch;
+    fill_expected();
+    word_mode = MODE_VECTORS;
+    deadline = cycle + stim_idle_sum + longint'(stim_records) * (8 + (stretch > 0 ? stretch : 0)) + longint'(stim_apb_items) * 200 + 12 * cap + 20000;
+    deadline_reason = {name, " vectors"};
+    run_stimulus(epoch, stretch);
+    finish_vectors();
+  endtask
+
+  // error-free traffic of all-zero records, used around core resets
+
+  int zero_rounds = 24;
+  int zero_spacing = 3;
+  bit zero_done = 1'b0;
+
+  task automatic zero_traffic(int epoch, bit start_now);
+    logic [4:0] stamp [LANES];
+    bit taken;
+    bit alive;
+    zero_done = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      stamp[lane] = 5'(random_below(32));
+    if (!start_now)
+      @(negedge clk);
+    for (int round = 0; round < zero_rounds; round++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        offer_record({3'(lane), stamp[lane], 64'h0}, epoch, taken);
+        if (!taken)
+          return;
+        stamp[lane] = stamp[lane] + 5'd1;
+        @(negedge clk);
+        idle_records(zero_spacing, epoch, alive);
+        if (!alive)
+          return;
+      end
+    drive_record(1'b0, '0, epoch);
+    zero_done = 1'b1;
+  endtask
+
+  function automatic int zero_words(int rounds);
+    return rounds < window ? 0 : ((rounds - window) / half + 1) * half;
+  endfunction
+
+  task automatic finish_zero_traffic(int epoch);
+    longint limit;
+    bit complete;
+    wait (zero_done || epoch != core_epoch);
+    limit = cycle + 4 * cap + 2000;
+    complete = 1'b0;
+    while (!complete && cycle < limit) begin
+      @(negedge clk);
+      complete = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (words_seen[lane] < zero_words(rounds_accepted[lane]))
+          complete = 1'b0;
+    end
+    settle(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (words_seen[lane] != zero_words(rounds_accepted[lane]))
+        fail($sformatf("lane %0d: %0d words left after %0d error-free rounds, expected %0d", lane, words_seen[lane],
+                       rounds_accepted[lane], zero_words(rounds_accepted[lane])));
+      expect_register(lane_address(lane, OFFSET_ROUNDS), 32'(rounds_accepted[lane]), "after error-free traffic");
+      expect_register(lane_address(lane, OFFSET_LATE), 32'h0, "after error-free traffic");
+      expect_register(lane_address(lane, OFFSET_DUPS), 32'h0, "after error-free traffic");
+    end
+    expect_register(ADDR_LANE_EN, 32'hFF, "after error-free traffic");
+    expect_register(ADDR_GAP, 32'h0, "after error-free traffic");
+    expect_register(ADDR_DROPPED, 32'h0, "after error-free traffic");
+    check_step_counters();
+    if (corr_logical !== 8'h00)
+      fail($sformatf("corr_logical is %02h after error-free traffic", corr_logical));
+  endtask
+
+  // random traffic for a random start state
+
+  bit random_traffic_on = 1'b0;
+
+  task automatic random_records(int epoch);
+    logic [4:0] next_stamp [LANES];
+    logic [71:0] data;
+    logic [63:0] record;
+    int lane;
+    int kind;
+    bit taken;
+    bit alive;
+    for (int i = 0; i < LANES; i++)
+      next_stamp[i] = 5'(random_below(32));
+    @(negedge clk);
+    while (epoch == core_epoch) begin
+      lane = random_below(LANES);
+      kind = random_below(100);
+      record = {15'h0, 17'(random32()), random32()};
+      if (random_below(2) == 0)
+        record[15:0] = 16'h0;
+      if (random_below(2) == 0)
+        record[48:16] = '0;
+      if (kind < 80) begin
+        data = {3'(lane), next_stamp[lane], record};
+        next_stamp[lane] = next_stamp[lane] + 5'd1;
+      end else if (kind < 86) begin
+        data = {3'(lane), next_stamp[lane] - 5'd1, record};
+      end else if (kind < 94) begin
+        record[15:0] = 16'h0;
+        record[48:33] = 16'h0;
+        record[49] = 1'b1;
+        data = {3'(lane), next_stamp[lane] - 5'(1 + random_below(16)), record};
+      end else if (kind < 98) begin
+        next_stamp[lane] = next_stamp[lane] + 5'(2 + random_below(20));
+        data = {3'(lane), next_stamp[lane], record};
+        next_stamp[lane] = next_stamp[lane] + 5'd1;
+      end else begin
+        record[63:50] = 14'(1 << random_below(14));
+        data = {3'(lane), next_stamp[lane], record};
+      end
+      offer_record(data, epoch, taken);
+      if (!taken)
+        return;
+      @(negedge clk);
+      idle_records(random_below(4), epoch, alive);
+      if (!alive)
+        return;
+    end
+  endtask
+
+  function automatic logic [11:0] random_address();
+    int pick;
+    pick = random_below(10);
+    case (pick)
+      0: return ADDR_ID;
+      1: return ADDR_LANE_EN;
+      2: return ADDR_GAP;
+      3: return ADDR_DROPPED;
+      4, 5: return weight_address(random_below(LANES));
+      6, 7: return lane_address(random_below(LANES), 4 * random_below(5));
+      default: return 12'(4 * random_below(1024));
+    endcase
+  endfunction
+
+  task automatic random_apb(int epoch);
+    int status;
+    logic [31:0] value;
+    real done_at;
+    while (epoch == apb_epoch && random_traffic_on) begin
+      apb_access(random_below(2) == 1, random_address(), random32(), 1'b0, status, value, done_at);
+      repeat (random_below(4))
+        @(negedge apb_clk);
+    end
+  endtask
+
+  // mirror traffic: one noisy record stream, replayed to every lane after a core reset
+
+  logic [16:0] mirror_phase_bits = '0;
+  logic [4:0] mirror_stamp = '0;
+  int mirror_stream_rounds = 0;
+  int mirror_stream_steps = 0;
+  int mirror_steps = 0;
+  int mirror_stored = 0;
+  int mirror_dropped = 0;
+  int mirror_merged = 0;
+  int mirror_late_dropped = 0;
+  int mirror_duplicates = 0;
+  bit mirror_gap = 1'b0;
+  logic [68:0] mirror_items [$];
+
+  function automatic logic [16:0] random_bits(int count, int permille);
+    logic [16:0] bits;
+    bits = '0;
+    for (int i = 0; i < count; i++)
+      bits[i] = random_below(1000) < permille;
+    return bits;
+  endfunction
+
+  function automatic logic [63:0] noisy_round(int data_permille, int readout_permille, int erasure_permille);
+    logic [16:0] erased;
+    logic [16:0] misread;
+    logic [16:0] lowconf;
+    logic [16:0] outcomes;
+    erased = random_bits(17, erasure_permille);
+    mirror_phase_bits = mirror_phase_bits ^ random_bits(17, data_permille) ^ (erased & random_bits(17, 500));
+    misread = random_bits(16, readout_permille);
+    lowconf = (misread & random_bits(16, 800)) | (~misread & random_bits(16, 20));
+    outcomes = (mirror_phase_bits ^ (mirror_phase_bits >> 1)) ^ misread;
+    return {15'h0, lowconf[15:0], erased, outcomes[15:0]};
+  endfunction
+
+  // appends one new round and tracks the step that it issues
+  function automatic void mirror_new_round(int data_permille, int readout_permille, int erasure_permille);
+    mirror_items.push_back({mirror_stamp, noisy_round(data_permille, readout_permille, erasure_permille)});
+    mirror_stamp = mirror_stamp + 5'd1;
+    mirror_stream_rounds++;
+    mirror_stored++;
+    if (mirror_stream_rounds >= window && (mirror_stream_rounds - window) % half == 0) begin
+      mirror_stream_steps++;
+      mirror_steps++;
+    end
+  endfunction
+
+  // a late flag is merged exactly when its round is not yet committed by an issued step
+  function automatic void mirror_late_flag(int back);
+    logic [63:0] record;
+    record = {14'h0, 1'b1, 16'h0, random_bits(17, 150), 16'h0};
+    mirror_items.push_back({mirror_stamp - 5'(back), record});
+    if (back <= mirror_stream_rounds - half * mirror_stream_steps)
+      mirror_merged++;
+    else
+      mirror_late_dropped++;
+  endfunction
+
+  function automatic void mirror_batch(int data_permille, int readout_permille, int erasure_permille, bit gap);
+    int rounds;
+    int extra;
+    mirror_items.delete();
+    if (gap && mirror_stream_rounds > 0) begin
+      mirror_dropped += mirror_stream_rounds - half * mirror_stream_steps;
+      mirror_stamp = mirror_stamp + 5'(1 + random_below(4));
+      mirror_stream_rounds = 0;
+      mirror_stream_steps = 0;
+      mirror_gap = 1'b1;
+    end
+    rounds = mirror_stream_rounds == 0 ? window : half;
+    extra = random_below(rounds - 1);
+    for (int round = 0; round < rounds; round++) begin
+      mirror_new_round(data_permille, readout_permille, erasure_permille);
+      if (round == extra && random_below(3) == 0) begin
+        mirror_items.push_back({mirror_stamp - 5'd1, noisy_round(data_permille, readout_permille, erasure_permille)});
+        mirror_duplicates++;
+      end
+      if (round == extra && random_below(2) == 0)
+        mirror_late_flag(1 + random_below(window));
+    end
+  endfunction
+
+  // each lane gets the batch in its own order in time: lane after lane in bursts, or interleaved
+  task automatic mirror_send(int epoch);
+    int order [LANES];
+    int pick;
+    int swap;
+    bit taken;
+    bit alive;
+    for (int lane = 0; lane < LANES; lane++)
+      order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      pick = random_below(lane + 1);
+      swap = order[lane];
+      order[lane] = order[pick];
+      order[pick] = swap;
+    end
+    @(negedge clk);
+    if (random_below(2) == 0) begin
+      foreach (order[i]) begin
+        foreach (mirror_items[j]) begin
+          offer_record({3'(order[i]), mirror_items[j]}, epoch, taken);
+          @(negedge clk);
+        end
+        idle_records(random_below(3), epoch, alive);
+      end
+    end else begin
+      foreach (mirror_items[j])
+        foreach (order[i]) begin
+          offer_record({3'(order[i]), mirror_items[j]}, epoch, taken);
+          @(negedge clk);
+        end
+    end
+    drive_record(1'b0, '0, epoch);
+  endtask
+
+  task automatic mirror_compare_lanes(int offset, string what, logic [31:0] mask);
+    logic [31:0] first;
+    logic [31:0] value;
+    apb_read_ok(lane_address(0, offset), first);
+    for (int lane = 1; lane < LANES; lane++) begin
+      apb_read_ok(lane_address(lane, offset), value);
+      if ((value & mask) !== (first & mask))
+        fail($sformatf("mirror traffic: %s reads %08h on lane %0d and %08h on lane 0", what, value, lane, first));
+    end
+  endtask
+
+  task automatic mirror_traffic(int segments, int batches, int data_permille, int readout_permille, int erasure_permille,
+                                bit heavy);
+    int epoch;
+    longint limit;
+    logic [7:0] weight;
+    logic [31:0] value;
+
+    // equal state in every lane
+    @(negedge clk);
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    @(negedge clk);
+    mode_after_reset = MODE_FREE;
+    release_core_reset();
+    #(300.0);
+    epoch = core_epoch;
+    mirror_on = 1'b1;
+    mirror_phase_bits = '0;
+    mirror_stamp = 5'(random_below(32));
+    mirror_stream_rounds = 0;
+    mirror_stream_steps = 0;
+    mirror_steps = 0;
+    mirror_stored = 0;
+    mirror_dropped = 0;
+    mirror_merged = 0;
+    mirror_late_dropped = 0;
+    mirror_duplicates = 0;
+    mirror_gap = 1'b0;
+    deadline = cycle + longint'(segments * batches) * (4 * cap + 4000) + 20000;
+    deadline_reason = "the mirror traffic";
+
+    for (int segment = 0; segment < segments; segment++) begin
+      weight = heavy ? 8'hFF - 8'(random_below(4) * 8'h11) : {4'(1 + random_below(15)), 4'(1 + random_below(15))};
+      if (random_below(6) == 0)
+        weight[3:0] = 4'h0;
+      for (int lane = 0; lane < LANES; lane++)
+        apb_write_ok(weight_address(lane), 32'(weight));
+      settle(64);
+      for (int batch = 0; batch < batches; batch++) begin
+        mirror_batch(data_permille, readout_permille, erasure_permille, segment > 0 && batch == 0);
+        mirror_send(epoch);
+
+        // the step of this batch has left every lane, then its length must agree
+        limit = cycle + 2 * cap + 2000;
+        while (mirror_compared < mirror_steps * half && cycle < limit)
+          @(negedge clk);
+        if (mirror_compared != mirror_steps * half)
+          fail($sformatf("mirror traffic: %0d words agree on every lane after %0d steps, expected %0d",
+                         mirror_compared, mirror_steps, mirror_steps * half));
+        settle(16);
+        mirror_compare_lanes(OFFSET_CYCLES, "CYCLES", 32'hFFFF_FFFF);
+      end
+    end
+
+    settle(200);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mirror_words[lane].size() != 0)
+        fail($sformatf("mirror traffic: lane %0d has %0d words that other lanes lack", lane, mirror_words[lane].size()));
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read_ok(lane_address(lane, OFFSET_STEPS), value);
+      if (value[15:0] != 16'(mirror_steps))
+        fail($sformatf("mirror traffic: STEPS[%0d] reads %08h after %0d steps", lane, value, mirror_steps));
+      expect_register(lane_address(lane, OFFSET_ROUNDS), {16'(mirror_dropped), 16'(mirror_stored)}, "mirror traffic");
+      expect_register(lane_address(lane, OFFSET_LATE), {16'(mirror_late_dropped), 16'(mirror_merged)}, "mirror traffic");
+      expect_register(lane_address(lane, OFFSET_DUPS), 32'(mirror_duplicates), "mirror traffic");
+    end
+    mirror_compare_lanes(OFFSET_STEPS, "STEPS", 32'hFFFF_FFFF);
+    check_step_counters();
+    if (corr_logical !== 8'h00 && corr_logical !== 8'hFF)
+      fail($sformatf("mirror traffic: corr_logical is %02h, the lanes disagree", corr_logical));
+    if (mirror_gap) begin
+      expect_register(ADDR_GAP, 32'hFF, "mirror traffic with gaps");
+      apb_write_ok(ADDR_GAP, 32'hFF);
+    end
+    expect_register(ADDR_GAP, 32'h0, "mirror traffic");
+    $display("mirror traffic: %0d steps, %0d words on each lane, %0d overrun steps, %0d late flags merged, %0d dropped",
+             mirror_steps, mirror_compared, overrun_steps[0], mirror_merged, mirror_late_dropped);
+    mirror_on = 1'b0;
+  endtask
+
+  // register map, checked from reset
+
+  task automatic check_register_map();
+    logic [11:0] unused [$];
+    logic [11:0] read_only [$];
+    logic [31:0] value;
+    logic [7:0] weight_value;
+    unused = '{12'h010, 12'h014, 12'h020, 12'h03C, 12'h060, 12'h07C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C,
+               12'h134, 12'h1F4, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h840, 12'h900, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_DROPPED};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset <= OFFSET_DUPS; offset += 4)
+        read_only.push_back(lane_address(lane, offset));
+
+    // identity and reset values
+    apb_read_ok(ADDR_ID, value);
+    if (value[31:16] != 16'hDAF0 || value[15:8] != 8'h01 || value[7:0] != 8'(window))
+      fail($sformatf("ID reads %08h, expected DAF001%02h", value, window));
+    expect_register(ADDR_LANE_EN, 32'hFF, "reset value");
+    expect_register(ADDR_GAP, 32'h0, "reset value");
+    expect_register(ADDR_DROPPED, 32'h0, "reset value");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(weight_address(lane), 32'(WEIGHT_RESET), "reset value");
+      for (int offset = 0; offset <= OFFSET_DUPS; offset += 4)
+        expect_register(lane_address(lane, offset), 32'h0, "reset value");
+    end
+    foreach (unused[i])
+      expect_register(unused[i], 32'h0, "unused address");
+
+    // writes that must be ignored
+    foreach (read_only[i])
+      apb_write_ok(read_only[i], 32'hFFFF_FFFF);
+    foreach (unused[i])
+      apb_write_ok(unused[i], 32'hFFFF_FFFF);
+    apb_write_ok(ADDR_GAP, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, expected_id, "after a write to a read-only register");
+    for (int i = 1; i < read_only.size(); i++)
+      expect_register(read_only[i], 32'h0, "after a write to a read-only register");
+    foreach (unused[i])
+      expect_register(unused[i], 32'h0, "after a write to an unused address");
+    expect_register(ADDR_GAP, 32'h0, "after writing ones to a clear GAP");
+    expect_register(ADDR_LANE_EN, 32'hFF, "after writes elsewhere");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(weight_address(lane), 32'(WEIGHT_RESET), "after writes elsewhere");
+
+    // read-write fields, with the bits above them ignored
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write_ok(weight_address(lane), {24'hA5C3_0F, 8'(8'h19 * (lane + 1))});
+    apb_write_ok(ADDR_LANE_EN, 32'h1234_56A5);
+    for (int lane = 0; lane < LANES; lane++) begin
+      weight_value = 8'(8'h19 * (lane + 1));
+      expect_register(weight_address(lane), 32'(weight_value), "after distinct weight writes");
+    end
+    expect_register(ADDR_LANE_EN, 32'hA5, "after a LANE_EN write");
+
+    // back to the reset state that the vectors start from
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write_ok(weight_address(lane), 32'(WEIGHT_RESET));
+    apb_write_ok(ADDR_LANE_EN, 32'hFF);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(weight_address(lane), 32'(WEIGHT_RESET), "after restoring");
+    expect_register(ADDR_LANE_EN, 32'hFF, "after restoring");
+    settle(100);
+  endtask
+
+  // sticky gap bits after the vectors: a skipped stamp on lanes 1 and 6
+  task automatic check_gap_clear();
+    bit taken;
+    logic [4:0] stamp;
+    int epoch;
+    int lanes [2];
+    epoch = core_epoch;
+    lanes = '{1, 6};
+    word_mode = MODE_FREE;
+    expect_register(ADDR_GAP, 32'h0, "before the gap check");
+    @(negedge clk);
+    foreach (lanes[i]) begin
+      stamp = last_stamp_known[lanes[i]] ? last_stamp[lanes[i]] + 5'd1 : 5'd0;
+      offer_record({3'(lanes[i]), stamp, 64'h0}, epoch, taken);
+      @(negedge clk);
+      offer_record({3'(lanes[i]), stamp + 5'd3, 64'h0}, epoch, taken);
+      @(negedge clk);
+    end
+    drive_record(1'b0, '0, epoch);
+    settle(100);
+    expect_register(ADDR_GAP, 32'h42, "after gaps on lanes 1 and 6");
+    apb_write_ok(ADDR_GAP, 32'h0);
+    expect_register(ADDR_GAP, 32'h42, "after writing zero to GAP");
+    apb_write_ok(ADDR_GAP, 32'hFFFF_FFBD);
+    expect_register(ADDR_GAP, 32'h42, "after writing ones to the clear bits of GAP");
+    apb_write_ok(ADDR_GAP, 32'h02);
+    expect_register(ADDR_GAP, 32'h40, "after clearing bit 1 of GAP");
+    apb_write_ok(ADDR_GAP, 32'h40);
+    expect_register(ADDR_GAP, 32'h0, "after clearing bit 6 of GAP");
+    settle(200);
+  endtask
+
+  // one access length in apb_clk cycles, from the setup phase to apb_pready
+  task automatic measure_access(output int cycles);
+    logic [31:0] value;
+    apb_read_ok(ADDR_ID, value);
+    if (value !== expected_id)
+      fail($sformatf("ID reads %08h, expected %08h", value, expected_id));
+    cycles = apb_last_cycles;
+    $display("an APB access takes %0d apb_clk cycles", cycles);
+  endtask
+
+  // the first pass asserts a reset in the early half of an apb_clk cycle, the second in the late half
+  function automatic real sweep_offset(int point, int pass);
+    real span;
+    span = point < 0 ? APB_PERIOD / 2.0 : APB_PERIOD;
+    return 0.2 + pass * span / 2.0 + random_below(int'(span * 5.0) - 4) / 10.0;
+  endfunction
+
+  // point -1 puts the reset in the setup phase of the next transfer, point k in the k-th apb_clk cycle after
+  // its setup edge
+  task automatic reset_in_access(int start_count, int setup_count, int point, real offset, bit core, bit apb);
+    wait (apb_start_count != start_count);
+    if (point >= 0) begin
+      wait (apb_setup_count != setup_count);
+      repeat (point)
+        @(posedge apb_clk);
+    end
+    #(offset);
+    if (core)
+      assert_core_reset();
+    if (apb)
+      assert_apb_reset();
+  endtask
+
+  // rst_n asserted at a chosen apb_clk cycle of a weight write, with traffic running
+  task automatic core_reset_point(int point, int pass);
+    int lane;
+    int first_lane;
+    bit first_write;
+    int status;
+    int first_status;
+    int check_status;
+    logic [31:0] value;
+    logic [31:0] first_value;
+    real done_at;
+    real first_done;
+    real check_done;
+    real hold;
+    real offset;
+    int start_count;
+    int setup_count;
+
+    lane = (point + LANES) % LANES;
+    first_lane = (lane + 3) % LANES;
+    first_write = ((point + 2) % 2) == 0;
+    hold = (point % 3 == 0) ? CORE_RESET_NS : CORE_RESET_NS + 60.0;
+    offset = sweep_offset(point, pass);
+    start_count = apb_start_count;
+    setup_count = apb_setup_count;
+
+    fork
+      apb_access(1'b1, weight_address(lane), 32'hBB, 1'b0, status, value, done_at);
+      reset_in_access(start_count, setup_count, point, offset, 1'b1, 1'b0);
+    join
+
+    $display("rst_n at point %0d pass %0d, %0.1f ns into the cycle: the write ended with %s, %0.1f ns from the assertion",
+             point, pass, offset, status_name(status), done_at - core_asserted_at);
+
+    // the write in flight: done before the reset, or ended with an error once the reset has crossed
+    if (status != APB_OK && status != APB_ERROR)
+      fail($sformatf("reset point %0d: the weight write ended with %s", point, status_name(status)));
+    else if (done_at < core_asserted_at && status != APB_OK)
+      fail($sformatf("reset point %0d: apb_pslverr before rst_n was asserted", point));
+    if (done_at > core_asserted_at + APB_SEES_CORE_RESET_NS + APB_PERIOD)
+      fail($sformatf("reset point %0d: the transfer was still waiting %0.1f ns into the core reset", point, done_at - core_asserted_at));
+
+    // transfers during the reset end with apb_pslverr and change nothing
+    wait_until(core_asserted_at + APB_SEES_CORE_RESET_NS);
+    if ($realtime + 4.0 * APB_PERIOD <= core_asserted_at + hold) begin
+      if (point % 2 == 0) begin
+        apb_access(1'b1, weight_address(lane), 32'h77, 1'b0, check_status, value, check_done);
+        if (check_status != APB_ERROR)
+          fail($sformatf("reset point %0d: a write during the core reset ended with %s, not apb_pslverr",
+                         point, status_name(check_status)));
+      end else begin
+        apb_access(1'b0, ADDR_ID, '0, 1'b0, check_status, value, check_done);
+        if (check_status != APB_ERROR || value !== 32'h0)
+          fail($sformatf("reset point %0d: a read during the core reset ended with %s and data %08h, not apb_pslverr and zero",
+                         point, status_name(check_status), value));
+      end
+    end
+
+    // release on a falling edge of clk, so that a record and a transfer start in the first cycle
+    wait_until(core_asserted_at + hold);
+    @(negedge clk);
+    while (near_apb_edge($realtime))
+      @(negedge clk);
+    release_core_reset();
+    fork
+      zero_traffic(core_epoch, 1'b1);
+    join_none
+    if (first_write)
+      apb_access(1'b1, weight_address(first_lane), 32'h5A, 1'b1, first_status, first_value, first_done);
+    else
+      apb_access(1'b0, ADDR_ID, '0, 1'b1, first_status, first_value, first_done);
+    if (first_status == APB_ERROR && !first_write && first_value !== 32'h0)
+      fail($sformatf("reset point %0d: a read ended with apb_pslverr and data %08h", point, first_value));
+    if (first_status == APB_OK && !first_write && first_value !== expected_id)
+      fail($sformatf("reset point %0d: ID read in the first cycle after the reset gave %08h", point, first_value));
+    if (first_status != APB_OK && first_status != APB_ERROR)
+      fail($sformatf("reset point %0d: the access after the reset ended with %s", point, status_name(first_status)));
+
+    // the reset has crossed by now; nothing of the write before the reset may remain
+    #(300.0);
+    expect_register(weight_address(lane), 32'(WEIGHT_RESET), $sformatf("reset point %0d, write cut by the core reset", point));
+    if (first_write)
+      expect_register(weight_address(first_lane), first_status == APB_OK ? 32'h5A : 32'(WEIGHT_RESET),
+                      $sformatf("reset point %0d, write in the first cycle after the reset (%s)", point, status_name(first_status)));
+    expect_register(ADDR_LANE_EN, 32'hFF, $sformatf("reset point %0d", point));
+    expect_register(ADDR_GAP, 32'h0, $sformatf("reset point %0d", point));
+    expect_register(ADDR_DROPPED, 32'h0, $sformatf("reset point %0d", point));
+  endtask
+
+  // apb_rst_n asserted at a chosen apb_clk cycle of a weight write to a lane without traffic
+  logic [7:0] weight_model [LANES];
+
+  task automatic apb_reset_point(int point, int pass, int lane, int other_lane);
+    int status;
+    int first_status;
+    logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] first_data;
+    logic [7:0] old_weight;
+    logic [7:0] written;
+    real done_at;
+    real first_done;
+    real hold;
+    real offset;
+    int start_count;
+    int setup_count;
+
+    old_weight = weight_model[lane];
+    written = ~old_weight;
+    hold = (point % 2 == 0) ? APB_RESET_NS : APB_RESET_NS + 30.0;
+    offset = sweep_offset(point, pass);
+    start_count = apb_start_count;
+    setup_count = apb_setup_count;
+
+    fork
+      apb_access(1'b1, weight_address(lane), 32'(written), 1'b0, status, value, done_at);
+      reset_in_access(start_count, setup_count, point, offset, 1'b0, 1'b1);
+    join
+    $display("apb_rst_n at point %0d pass %0d, %0.1f ns into the cycle: the write ended with %s",
+             point, pass, offset, status_name(status));
+    if (status == APB_ERROR || status == APB_TIMEOUT)
+      fail($sformatf("APB reset point %0d: the weight write ended with %s", point, status_name(status)));
+
+    wait_until(apb_asserted_at + hold);
+    @(negedge apb_clk);
+    release_apb_reset();
+
+    // a transfer in the first apb_clk cycle after the reset
+    first_data = 32'(random32() & 32'hFF);
+    if (point % 2 == 0) begin
+      apb_access(1'b1, weight_address(other_lane), first_data, 1'b1, first_status, first_value, first_done);
+      if (first_status != APB_OK)
+        fail($sformatf("APB reset point %0d: a write in the first cycle after the reset ended with %s", point, status_name(first_status)));
+      else
+        weight_model[other_lane] = first_data[7:0];
+    end else begin
+      apb_access(1'b0, ADDR_ID, '0, 1'b1, first_status, first_value, first_done);
+      if (first_status != APB_OK || first_value !== expected_id)
+        fail($sformatf("APB reset point %0d: an ID read in the first cycle after the reset gave %s and %08h",
+                       point, status_name(first_status), first_value));
+    end
+
+    // the cut write is done entirely or not at all
+    apb_read_ok(weight_address(lane), value);
+    if (status == APB_OK && value !== 32'(written))
+      fail($sformatf("APB reset point %0d: a completed write of %02h left WEIGHT[%0d] at %08h", point, written, lane, value));
+    else if (value !== 32'(written) && value !== 32'(old_weight))
+      fail($sformatf("APB reset point %0d: WEIGHT[%0d] reads %08h after a cut write of %02h over %02h", point, lane, value, written, old_weight));
+    if (status != APB_OK)
+      $display("apb_rst_n at point %0d pass %0d: the cut write was %s", point, pass, value === 32'(written) ? "done" : "not done");
+    weight_model[lane] = value[7:0];
+    for (int other = 0; other < LANES; other++)
+      expect_register(weight_address(other), 32'(weight_model[other]), $sformatf("APB reset point %0d", point));
+    expect_register(ADDR_LANE_EN, 32'hFF, $sformatf("APB reset point %0d", point));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [31:0] value;
+    int longest;
+    ready_mode = READY_HIGH;
+    latency_on = 1'b1;
+    load_vectors("workload");
+    run_vectors("workload", 0);
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read_ok(lane_address(lane, OFFSET_CYCLES), value);
+      if (int'(value[27:16]) > longest)
+        longest = int'(value[27:16]);
+    end
+    $display("FIGURE step_cycles %0d", longest);
+    if (longest > STEP_GOAL)
+      fail($sformatf("the longest step took %0d cycles, over the goal of %0d", longest, STEP_GOAL));
+    if (latency_samples == 0)
+      fail("no step was seen end, so latency_cycles has no sample");
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > LATENCY_GOAL)
+      fail($sformatf("a step's last word left %0d cycles after its issuing record, over the goal of %0d", latency_worst, LATENCY_GOAL));
+  endtask
+
+  task automatic test_throughput();
+    real mean;
+    real slowest;
+    int slowest_lane;
+    ready_mode = READY_HIGH;
+    load_vectors("throughput");
+    run_vectors("throughput", 0);
+    slowest = 0.0;
+    slowest_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (words_seen[lane] < 2 * half) begin
+        fail($sformatf("lane %0d gave %0d words, too few to measure its rate", lane, words_seen[lane]));
+        continue;
+      end
+      mean = real'(last_word_cycle[lane] - first_word_cycle[lane]) / real'(words_seen[lane] - 1);
+      $display("lane %0d: %0d words in %0d cycles, %0.1f cycles a round", lane, words_seen[lane],
+               last_word_cycle[lane] - first_word_cycle[lane], mean);
+      if (mean > slowest) begin
+        slowest = mean;
+        slowest_lane = lane;
+      end
+    end
+    $display("FIGURE round_cycles %0.1f", slowest);
+    if (slowest > real'(ROUND_GOAL))
+      fail($sformatf("lane %0d commits a round every %0.1f cycles, over the goal of %0d", slowest_lane, slowest, ROUND_GOAL));
+  endtask
+
+  task automatic ready_high_after(int index, int cycles);
+    wait (stim_index >= index);
+    settle(cycles);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic test_late();
+    int release_index;
+    load_vectors("late");
+    release_index = stim_last_record;
+    ready_mode = READY_LOW;
+    fork
+      ready_high_after(release_index, 1500);
+    join_none
+    run_vectors("late", -1);
+  endtask
+
+  bit backpressure_seen = 1'b0;
+
+  task automatic watch_backpressure();
+    int stalled;
+    int accepted;
+    stalled = 0;
+    while (!backpressure_seen) begin
+      @(posedge clk);
+      if (stim_index > stim_last_record) begin
+        fail("rec_ready never fell while corr_ready was held low: every record was accepted");
+        ready_mode = READY_RANDOM;
+        return;
+      end
+      if (rec_valid && !rec_ready)
+        stalled++;
+      else
+        stalled = 0;
+      if (stalled >= 64)
+        backpressure_seen = 1'b1;
+    end
+    $display("rec_ready fell at record %0d with corr_ready held low", stim_index);
+
+    // nothing can load while no word leaves, so the stall must hold
+    accepted = records_accepted;
+    repeat (256)
+      @(posedge clk);
+    if (records_accepted != accepted)
+      fail("a record was accepted while the store was full and corr_ready was low");
+    ready_percent = 60;
+    ready_mode = READY_RANDOM;
+  endtask
+
+  task automatic test_backpressure();
+    load_vectors("backpressure");
+    ready_mode = READY_LOW;
+    fork
+      watch_backpressure();
+    join_none
+    run_vectors("backpressure", 0);
+  endtask
+
+  task automatic test_config();
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    load_vectors("config");
+    deadline = cycle + 40000;
+    deadline_reason = "the register map check";
+    check_register_map();
+    run_vectors("config", 0);
+    check_gap_clear();
+  endtask
+
+  task automatic test_dense();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    load_vectors("dense");
+    run_vectors("dense", 0);
+    if (overrun_words == 0)
+      fail("no word carried the overrun bit");
+    mirror_traffic(2, 5, 70, 60, 25, 1'b1);
+  endtask
+
+  task automatic test_reset_core();
+    int cycles;
+    int epoch;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    load_vectors("throughput");
+    fill_expected();
+    word_mode = MODE_VECTORS;
+    mode_after_reset = MODE_ZERO;
+    deadline = cycle + 80000;
+    deadline_reason = "the core reset sweep";
+    epoch = core_epoch;
+    fork
+      run_stimulus(epoch, 0);
+    join_none
+    wait ((words_total >= 4 * half && corr_logical != 8'h00) || words_total >= 40 * half || stim_done);
+    if (stim_done)
+      fail("the traffic ended before any reset");
+    measure_access(cycles);
+    for (int pass = 0; pass < 2; pass++)
+      for (int point = -1; point <= cycles + 4; point++)
+        core_reset_point(point, pass);
+    finish_zero_traffic(core_epoch);
+  endtask
+
+  bit traffic_done = 1'b0;
+
+  task automatic stimulus_then_flag(int epoch, int stretch);
+    run_stimulus(epoch, stretch);
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+    int cycles;
+    int epoch;
+    int free_lanes [$];
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    load_vectors("boundary");
+    for (int lane = 0; lane < LANES; lane++) begin
+      weight_model[lane] = WEIGHT_RESET;
+      if (!stim_lanes[lane])
+        free_lanes.push_back(lane);
+    end
+    if (free_lanes.size() < 2) begin
+      fail("the boundary vectors leave fewer than two lanes free for weight writes");
+      return;
+    end
+    fill_expected();
+    word_mode = MODE_VECTORS;
+    deadline = cycle + stim_idle_sum + longint'(stim_records) * 310 + 12 * cap + 40000;
+    deadline_reason = "the APB reset sweep";
+    epoch = core_epoch;
+    traffic_done = 1'b0;
+    fork
+      stimulus_then_flag(epoch, 300);
+    join_none
+    measure_access(cycles);
+    for (int pass = 0; pass < 2; pass++)
+      for (int point = -1; point <= cycles + 4; point++)
+        apb_reset_point(point, pass, free_lanes[(point + pass + 1) % free_lanes.size()],
+                        free_lanes[(point + pass + 2) % free_lanes.size()]);
+    if (traffic_done)
+      fail("the traffic ended before the last APB reset");
+    wait (traffic_done);
+    finish_vectors();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(weight_address(lane), 32'(weight_model[lane]), "after the APB reset sweep");
+  endtask
+
+  task automatic test_reset_both();
+    int start_count;
+    int setup_count;
+    int epoch;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    load_vectors("clean");
+    word_mode = MODE_FREE;
+    mode_after_reset = MODE_VECTORS;
+    deadline = cycle + 20000;
+    deadline_reason = "the random start";
+
+    random_traffic_on = 1'b1;
+    fork
+      random_records(core_epoch);
+      random_apb(apb_epoch);
+    join_none
+    settle(1000 + random_below(3000));
+
+    // both resets from the middle of a transfer
+    start_count = apb_start_count;
+    wait (apb_start_count != start_count);
+    if (random_below(4) != 0) begin
+      setup_count = apb_setup_count;
+      wait (apb_setup_count != setup_count);
+      repeat (random_below(5))
+        @(posedge apb_clk);
+    end
+    #(0.3 + random_below(94) / 10.0);
+    random_traffic_on = 1'b0;
+    $display("both resets asserted at %0.3f ns, after %0d records and %0d words", $realtime, records_accepted, words_total);
+    assert_core_reset();
+    assert_apb_reset();
+    #(CORE_RESET_NS);
+    release_core_reset();
+    release_apb_reset();
+
+    fill_expected();
+    epoch = core_epoch;
+    deadline = cycle + stim_idle_sum + longint'(stim_records) * 8 + longint'(stim_apb_items) * 200 + 12 * cap + 20000;
+    deadline_reason = "the clean vectors after both resets";
+    run_stimulus(epoch, 0);
+    finish_vectors();
+    mirror_traffic(3, 5, 30, 30, 15, 1'b0);
+  endtask
+
+  // main sequence
+
+  initial begin
+    clear_scoreboard();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("cases=%s", cases_dir));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = random_state ^ (64'(test_name[i]) << (8 * (i % 8)));
+    void'(random32());
+    $display("test %s, seed %0d", test_name, seed);
+
+    // both resets from time zero
+    deadline = 2000;
+    deadline_reason = "the power-on reset";
+    #(2.0 * CORE_RESET_NS);
+    @(negedge clk);
+    release_core_reset();
+    release_apb_reset();
+    #(300.0);
+
+    case (test_name)
+      "workload": test_workload();
+      "throughput": test_throughput();
+      "late": test_late();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "gaps": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        load_vectors("gaps");
+        run_vectors("gaps", 0);
+      end
+      "clean": begin
+        ready_mode = READY_HIGH;
+        clean_only = 1'b1;
+        load_vectors("clean");
+        run_vectors("clean", 0);
+      end
+      "dense": test_dense();
+      "boundary": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        load_vectors("boundary");
+        run_vectors("boundary", 0);
+        mirror_traffic(3, 5, 50, 40, 20, 1'b0);
+      end
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    conclude();
+  end
+
+endmodule

@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+"""Write the testbench vector sets of Daffodil-DEC from the reference model."""
+
+import argparse
+import re
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+import daffodil_model as model  # noqa: E402
+
+LANES = model.LANES
+ROUND_PERIOD = 320
+STAGGER = 40
+SETTLE = 64
+ALL_QUBITS = model.MASK17
+
+
+@dataclass(frozen=True)
+class Noise:
+    data: float = 0.0
+    readout: float = 0.0
+    erasure: float = 0.0
+    lowconf_error: float = 0.0
+    lowconf_clean: float = 0.0
+
+
+CLEAN = Noise()
+SPARSE = Noise(data=0.005, readout=0.005, erasure=0.003, lowconf_error=0.8, lowconf_clean=0.01)
+DENSE = Noise(data=0.10, readout=0.10, erasure=0.02, lowconf_error=0.8, lowconf_clean=0.01)
+
+
+def qubit_range(first, last):
+    return sum(1 << k for k in range(first, last + 1))
+
+
+class Qubit:
+    """Phase-flip history of the 17 data qubits of one logical qubit and the records it gives."""
+
+    def __init__(self, rng, noise, first_stamp=0):
+        self.rng = rng
+        self.noise = noise
+        self.phase = 0
+        self.stamp = first_stamp
+        self.last = None
+
+    def draw(self, probability, count):
+        hits = self.rng.random(count) < probability
+        return sum(1 << int(k) for k in np.flatnonzero(hits))
+
+    def round(self, flips=0, misreads=0, erasures=0, erased_flips=None, late=0, flagged=0):
+        """Advance one round. Forced erasures flip at random unless erased_flips says otherwise."""
+        noise = self.noise
+        random_erasures = self.draw(noise.erasure, model.QUBITS)
+        random_misreads = self.draw(noise.readout, model.DETECTORS)
+        if erased_flips is None:
+            erased_flips = erasures & self.draw(0.5, model.QUBITS)
+        flips |= self.draw(noise.data, model.QUBITS)
+        flips ^= erased_flips ^ (random_erasures & self.draw(0.5, model.QUBITS))
+        self.phase ^= flips
+
+        misreads |= random_misreads
+        outcomes = ((self.phase ^ (self.phase >> 1)) & model.MASK16) ^ misreads
+        lowconf = flagged
+        lowconf |= random_misreads & self.draw(noise.lowconf_error, model.DETECTORS)
+        lowconf |= ~misreads & self.draw(noise.lowconf_clean, model.DETECTORS) & model.MASK16
+        erased = (erasures | random_erasures) & ~late
+        record = outcomes | (erased << 16) | (lowconf << 33)
+
+        stamp = self.stamp
+        self.stamp = (stamp + 1) % 32
+        self.last = (stamp, record)
+        return stamp, record
+
+    def skip(self, **errors):
+        return self.round(**errors)
+
+
+def late_record(erasures):
+    return model.LATE_BIT | (erasures << 16)
+
+
+class Case:
+    def __init__(self, name, window, seed):
+        self.name = name
+        self.decoder = model.Decoder(window)
+        self.window = self.decoder.window
+        self.rng = np.random.default_rng(seed)
+        self.lines = []
+        self.now = -1
+        self.next_idle = 0
+        self.busy = [0] * LANES
+
+    def emit(self, time, opcode, payload, idle=0):
+        start = max(time, self.now + 1 + idle, self.now + 1 + self.next_idle)
+        self.lines.append(((start - self.now - 1) << 80) | (opcode << 72) | payload)
+        self.now = start
+        self.next_idle = 0
+
+    def record(self, time, lane, stamp, record, expect=None):
+        self.emit(time, model.OP_RECORD, (lane << 69) | (stamp << 64) | record)
+        steps = len(self.decoder.steps)
+        kind = self.decoder.record(lane, stamp, record)
+        if expect is not None and kind != expect:
+            raise AssertionError(f"{self.name}: lane {lane} stamp {stamp} gave {kind}, not {expect}")
+        for step in self.decoder.steps[steps:]:
+            start = max(self.now + 16, self.busy[lane] + 1)
+            self.busy[lane] = start + step.decode.cycles
+        return kind
+
+    def write(self, time, address, data):
+        steering = address == model.ADDR_LANE_EN or model.ADDR_WEIGHT <= address < model.ADDR_WEIGHT + 32
+        if steering:
+            time = max(time, max(self.busy) + SETTLE)
+        self.emit(time, model.OP_WRITE, (address << 32) | data, SETTLE if steering else 0)
+        self.decoder.apb_write(address, data)
+        if steering:
+            self.next_idle = SETTLE
+
+    def check(self, time, address):
+        value = self.decoder.apb_read(address)
+        self.emit(time, model.OP_READ, (address << 32) | value, SETTLE)
+        return value
+
+    def lane_words(self, lane):
+        return self.decoder.lanes[lane].words
+
+    def save(self, folder):
+        self.emit(self.now + 1, model.OP_DRAIN, 0)
+        self.emit(self.now + 1, model.OP_END, 0)
+        stem = folder / self.name
+        stem.with_suffix(".stim.hex").write_text("".join(f"{line:024X}\n" for line in self.lines))
+        words = "".join(f"{word:08X}\n" for word in self.decoder.words)
+        stem.with_suffix(".exp.hex").write_text(words + "FFFFFFFF\n")
+        registers = "".join(f"{address:03X}{value:08X}\n" for address, value in self.decoder.registers())
+        stem.with_suffix(".reg.hex").write_text(registers + "FFFFFFFFFFF\n")
+        stem.with_suffix(".frame.hex").write_text(f"{self.decoder.corr_logical:02X}\n")
+
+    def summary(self):
+        steps = self.decoder.steps
+        overruns = sum(step.decode.overrun for step in steps)
+        longest = max((step.decode.cycles for step in steps), default=0)
+        return (f"{self.name:12s} {len(self.lines):5d} items {self.now:6d} cycles of traffic "
+                f"{len(steps):4d} steps {len(self.decoder.words):5d} words "
+                f"{overruns:3d} overruns, longest step {longest}")
+
+
+def step_rounds(window, steps):
+    """Rounds of a stream that issue exactly this many steps."""
+    return window.rounds + (steps - 1) * window.half
+
+
+def issuing_round(window, start, committed):
+    """Round whose record issues the step that commits round `committed`."""
+    base = start + ((committed - start) // window.half) * window.half
+    return base + window.rounds - 1
+
+
+def workload(case):
+    window = case.window
+    rng = case.rng
+    rounds = 42
+    sources = [Qubit(rng, SPARSE, int(rng.integers(32))) for _ in range(LANES)]
+    late_plan = {(1, 9): 1 << 3, (3, 20): 1 << 12, (6, 27): 1 << 0, (7, 33): 1 << 16}
+    pending = []
+    for index in range(rounds):
+        for lane in range(LANES):
+            time = ROUND_PERIOD * index + STAGGER * lane
+            while pending and pending[0][0] < time:
+                case.record(*pending.pop(0))
+            late = late_plan.get((lane, index), 0)
+            stamp, record = sources[lane].round(erasures=late, late=late)
+            case.record(time, lane, stamp, record)
+            if late:
+                pending.append((time + ROUND_PERIOD + STAGGER // 2, lane, stamp, late_record(late),
+                                "late merged"))
+                pending.sort()
+    while pending:
+        case.record(*pending.pop(0))
+
+
+def throughput(case):
+    rng = case.rng
+    sources = [Qubit(rng, SPARSE, int(rng.integers(32))) for _ in range(LANES)]
+    for index in range(60):
+        for lane in range(LANES):
+            case.record(LANES * index + lane, lane, *sources[lane].round())
+
+
+def late(case):
+    window = case.window
+    rng = case.rng
+    rounds = step_rounds(window, 5) + 2
+    spacing = 10
+    period = spacing * LANES
+    sources = [Qubit(rng, CLEAN if lane < 2 else SPARSE, 0 if lane < 2 else int(rng.integers(32)))
+               for lane in range(LANES)]
+    lost = window.rounds + 2
+
+    # lane 0 sends one flag just before its cut-over and one just after, lane 1 the reverse
+    actions = []
+    withheld = {}
+    patterns = {0: qubit_range(0, 9), 1: qubit_range(7, 16)}
+    plans = {0: ((window.half + 1, "late merged"), (3 * window.half + 1, "late dropped")),
+             1: ((window.half + 1, "late dropped"), (3 * window.half + 1, "late merged"))}
+    for lane, plan in plans.items():
+        for committed, expect in plan:
+            issue = issuing_round(window, 0, committed)
+            offset = -1 if expect == "late merged" else 1
+            actions.append((issue * period + lane * spacing + offset, lane, committed, expect))
+            withheld[lane, committed] = patterns[lane]
+
+    # lane 2: a round already committed, and a stamp 32 rounds back
+    actions.append((window.rounds * period + 2 * spacing + 3, 2, window.half - 1, "late dropped"))
+    actions.append((window.rounds * period + 2 * spacing + 4, 2, "next", "late dropped"))
+
+    # lane 3: a flag before its stream opens, then one for its first round
+    actions.append((3 * spacing - 5, 3, "closed", "late dropped"))
+    actions.append((3 * spacing + 3, 3, 0, "late merged"))
+
+    # lane 4: a flag well inside its window
+    actions.append((5 * period + 4 * spacing + 3, 4, 3, "late merged"))
+
+    # lane 5: after a gap, a flag for a round of the old stream
+    actions.append(((lost + 1) * period + 5 * spacing + 3, 5, lost - 2, "late dropped"))
+    actions.sort(key=lambda action: action[0])
+    for _, lane, committed, _ in actions:
+        if isinstance(committed, int):
+            withheld.setdefault((lane, committed), 1 << 8)
+
+    stamps = {}
+    for index in range(rounds):
+        for lane in range(LANES):
+            time = index * period + lane * spacing
+            while actions and actions[0][0] < time:
+                when, target, committed, expect = actions.pop(0)
+                if committed == "next":
+                    stamp, flags = sources[target].stamp, 1 << 4
+                elif committed == "closed":
+                    stamp, flags = 0, 1 << 2
+                else:
+                    stamp, flags = stamps[target, committed], withheld[target, committed]
+                case.record(when, target, stamp, late_record(flags), expect)
+            source = sources[lane]
+            if lane == 5 and index == lost:
+                source.skip()
+                continue
+            pattern = withheld.get((lane, index), 0)
+            errors = {"erasures": pattern, "late": pattern}
+            if lane in patterns and pattern:
+                errors["erased_flips"] = pattern
+            stamp, record = source.round(**errors)
+            stamps[lane, index] = stamp
+            case.record(time, lane, stamp, record)
+
+
+def backpressure(case):
+    window = case.window
+    rng = case.rng
+    steps = -(-150 // window.half)
+    rounds = step_rounds(window, steps)
+    sources = [Qubit(rng, SPARSE, int(rng.integers(32))) for _ in range(LANES)]
+    for index in range(rounds):
+        for lane in range(LANES):
+            case.record(LANES * index + lane, lane, *sources[lane].round())
+
+
+def config(case):
+    window = case.window
+    rng = case.rng
+    spacing = 5
+    period = spacing * LANES
+    sources = [Qubit(rng, CLEAN if lane == 4 else SPARSE, int(rng.integers(32))) for lane in range(LANES)]
+    weight = lambda lane: model.ADDR_WEIGHT + 4 * lane  # noqa: E731
+    rounds_register = model.ADDR_LANE + model.LANE_STRIDE * 4 + model.OFFSET_ROUNDS
+
+    for lane, value in ((1, 0x26), (2, 0x82), (3, 0xFFFFFF40), (6, 0xFF)):
+        case.write(0, weight(lane), value)
+    for lane in (0, 1, 2, 3, 6):
+        case.check(0, weight(lane))
+
+    def traffic(count, flips_on_lane4=False):
+        for index in range(count):
+            for lane in range(LANES):
+                forced = 1 << 0 if flips_on_lane4 and lane == 4 and index == 2 else 0
+                stamp, record = sources[lane].round(flips=forced)
+                case.record(case.now + period if lane == 0 else case.now + spacing, lane, stamp, record)
+
+    traffic(window.rounds + window.half + 2, flips_on_lane4=True)
+    case.write(case.now, model.ADDR_LANE_EN, 0xEF)
+    case.check(case.now, model.ADDR_LANE_EN)
+    case.check(case.now, rounds_register)
+
+    traffic(window.half + 3)
+    case.check(case.now, model.ADDR_DROPPED)
+    case.write(case.now, weight(5), 0x35)
+    case.check(case.now, weight(5))
+    case.write(case.now, model.ADDR_LANE_EN, 0xFF)
+    case.check(case.now, model.ADDR_LANE_EN)
+    reopened = len(case.decoder.lanes[4].words)
+    traffic(step_rounds(window, 3))
+    lane4 = case.decoder.lanes[4]
+    assert lane4.frame == 1 and len(lane4.words) > reopened
+    assert all((word >> 8) & ALL_QUBITS == 0 for word in lane4.words[reopened:])
+
+
+def gaps(case):
+    window = case.window
+    rng = case.rng
+    spacing = 10
+    period = spacing * LANES
+    first_stamps = [0, 7, 3, 20, 9, 14, 25, 30]
+    sources = [Qubit(rng, CLEAN if lane == 0 else SPARSE, first_stamps[lane]) for lane in range(LANES)]
+    rounds = 3 * window.rounds + 4
+    lost0 = window.rounds + 1
+    lane2_burst = range(window.rounds + 2, 2 * window.rounds + 2)
+    lane2_gap = window.rounds + window.half + 1
+    lane2_back = 2 * window.rounds + window.half
+    lane3_lost = 11
+    lane4_gaps = (window.half + 2, 2 * window.rounds + 3)
+    gap_clear = (window.half + 4) * period
+    lane0_stream = None
+
+    for index in range(rounds):
+        if index * period > gap_clear and gap_clear:
+            case.write(case.now, model.ADDR_GAP, 0x10)
+            case.check(case.now, model.ADDR_GAP)
+            gap_clear = 0
+        for lane in range(LANES):
+            time = max(case.now + 1, index * period + lane * spacing)
+            source = sources[lane]
+            if lane == 0:
+                if index == lost0:
+                    source.skip()
+                    continue
+                kind = case.record(time, lane, *source.round(flips=1 if index == 2 else 0))
+                if kind == "gap":
+                    lane0_stream = len(case.decoder.lanes[0].words)
+            elif lane == 1:
+                stamp, record = source.round()
+                kind = case.record(time, lane, stamp, record)
+                if kind == "open" or index % window.half == window.half - 1 or index == 9:
+                    case.record(time + 1, lane, stamp, record ^ 1, "duplicate")
+                if index == 9:
+                    case.record(time + 2, lane, stamp, record, "duplicate")
+            elif lane == 2:
+                if index in lane2_burst:
+                    if index == lane2_burst[0]:
+                        for burst in lane2_burst:
+                            if burst == lane2_gap:
+                                source.skip()
+                                continue
+                            expect = "gap" if burst == lane2_gap + 1 else "next"
+                            case.record(case.now + 1, lane, *source.round(), expect)
+                    continue
+                if index == lane2_back:
+                    source.stamp = (source.stamp - 3) % 32
+                    case.record(time, lane, *source.round(), "gap")
+                    continue
+                case.record(time, lane, *source.round())
+            elif lane == 3:
+                if index == lane3_lost:
+                    source.skip()
+                    continue
+                if case.record(time, lane, *source.round()) == "gap":
+                    assert case.decoder.lanes[3].next_round == 1
+            elif lane == 4:
+                if index in lane4_gaps:
+                    source.skip()
+                    source.skip()
+                    continue
+                case.record(time, lane, *source.round())
+            elif lane == 5:
+                if index == 1:
+                    source.skip()
+                    continue
+                stamp, record = source.round()
+                kind = case.record(time, lane, stamp, record)
+                if kind == "gap":
+                    case.record(time + 1, lane, stamp, record, "duplicate")
+            else:
+                case.record(time, lane, *source.round())
+
+    lane0 = case.decoder.lanes[0]
+    assert lane0.frame & 1 and lane0_stream is not None
+    assert all((word >> 8) & ALL_QUBITS == 0 for word in lane0.words[lane0_stream:])
+
+
+def clean(case):
+    window = case.window
+    rng = case.rng
+    spacing = 10
+    period = spacing * LANES
+    sources = [Qubit(rng, CLEAN, int(rng.integers(32))) for _ in range(LANES)]
+    rounds = step_rounds(window, 4)
+
+    def traffic(indices, skip=()):
+        for index in indices:
+            for lane in range(LANES):
+                if lane == 6 and index < window.half:
+                    continue
+                if (lane, index) in skip:
+                    sources[lane].skip()
+                    continue
+                case.record(max(case.now + 1, index * period + lane * spacing), lane, *sources[lane].round())
+
+    traffic(range(window.rounds + 2))
+    case.write(case.now, model.ADDR_LANE_EN, 0xF7)
+    traffic(range(window.rounds + 2, window.rounds + 5))
+    case.write(case.now, model.ADDR_LANE_EN, 0xFF)
+    traffic(range(window.rounds + 5, rounds + window.rounds), skip={(5, window.rounds + 3)})
+    assert all((word >> 8) & ALL_QUBITS == 0 for word in case.decoder.words)
+
+
+# Windows whose decode at these weights has not reached PEEL by D_END, found by search_cap_window.
+# Rows are (events, erasures, low-confidence flags), row 0 first.
+CAP_WINDOWS = {
+    8: ([
+        (0x7F39, 0x05330, 0xAB13),
+        (0x319D, 0x091D0, 0x9180),
+        (0x7630, 0x006F4, 0xCDD0),
+        (0x6676, 0x03B9B, 0xDC64),
+        (0xBCEF, 0x05407, 0xF6C3),
+        (0xCA49, 0x050BE, 0x14A8),
+        (0x0BAC, 0x0E690, 0x65E6),
+        (0x3651, 0x0E4C2, 0xBDCB),
+    ], 15, 15),
+    12: ([
+        (0x50A0, 0x0BF14, 0xE367),
+        (0x1471, 0x061B8, 0x8201),
+        (0x2001, 0x04410, 0x4012),
+        (0x0B02, 0x08680, 0x9C28),
+        (0x1E01, 0x0D440, 0x06D8),
+        (0x2051, 0x0A400, 0x95E0),
+        (0xC002, 0x0D400, 0x4B92),
+        (0x8000, 0x11400, 0x1B92),
+        (0x2220, 0x00002, 0x248F),
+        (0x0600, 0x00D80, 0xD0C5),
+        (0x0902, 0x03F8E, 0x8801),
+        (0xC0CE, 0x0F6E2, 0x0200),
+    ], 15, 15),
+}
+
+
+def cap_records(case, lane, source):
+    """Records whose first step decodes the stored cap window, given the lane's frame."""
+    rows, w_space, w_time = CAP_WINDOWS[case.window.rounds]
+    frame = case.decoder.lanes[lane].frame
+    outcomes = (frame ^ (frame >> 1)) & model.MASK16
+    records = []
+    noise, source.noise = source.noise, CLEAN
+    for events, erasures, lowconf in rows:
+        outcomes ^= events
+        parity = (source.phase ^ (source.phase >> 1)) & model.MASK16
+        records.append(source.round(misreads=parity ^ outcomes, erasures=erasures, erased_flips=0,
+                                    flagged=lowconf))
+    source.noise = noise
+    return records, (w_time << 4) | w_space
+
+
+def dense(case):
+    window = case.window
+    rng = case.rng
+    if window.rounds not in CAP_WINDOWS:
+        raise MissingCapWindow(window.rounds)
+    sources = [Qubit(rng, DENSE if lane < 3 else SPARSE, int(rng.integers(32))) for lane in range(LANES)]
+    _, w_space, w_time = CAP_WINDOWS[window.rounds]
+    for lane in range(3):
+        case.write(0, model.ADDR_WEIGHT + 4 * lane, (w_time << 4) | w_space)
+
+    # lanes 0 and 1 open with a cap window, lane 0 again after a gap, lane 2 has dense noise only
+    plans = {lane: [] for lane in range(LANES)}
+    for lane in (0, 1):
+        plans[lane].append("cap")
+    rounds = step_rounds(window, 4)
+    plans[0] += ["noise"] * (window.half + 1) + ["lost", "cap"] + ["noise"] * window.half
+    for lane in range(1, LANES):
+        plans[lane] += ["noise"] * (rounds - len(plans[lane]) - (window.rounds - 1 if lane == 1 else 0))
+
+    queues = {lane: [] for lane in range(LANES)}
+    while any(plans.values()) or any(queues.values()):
+        for lane in range(LANES):
+            if not queues[lane] and plans[lane]:
+                item = plans[lane].pop(0)
+                if item == "cap":
+                    records, weight = cap_records(case, lane, sources[lane])
+                    assert case.decoder.apb_read(model.ADDR_WEIGHT + 4 * lane) == weight
+                    queues[lane] = records
+                elif item == "lost":
+                    sources[lane].skip()
+                    continue
+                else:
+                    queues[lane] = [sources[lane].round()]
+            if queues[lane]:
+                case.record(case.now + 2, lane, *queues[lane].pop(0))
+    overruns = [step.lane for step in case.decoder.steps if step.decode.overrun]
+    assert overruns.count(0) >= 2 and overruns.count(1) >= 1, overruns
+
+
+def boundary(case):
+    window = case.window
+    rng = case.rng
+    spacing = 10
+    period = spacing * LANES
+    sources = {0: Qubit(rng, CLEAN, 0), 1: Qubit(rng, CLEAN, 5), 2: Qubit(rng, CLEAN, 17)}
+    erased_round = window.rounds - 1
+    misread_round = window.half + window.rounds - 1
+    for index in range(2 * window.rounds + window.half):
+        for lane, source in sources.items():
+            errors = {}
+            if lane == 0 and index == erased_round:
+                errors = {"erasures": qubit_range(0, 8), "erased_flips": 0}
+            if lane == 0 and index == misread_round:
+                errors = {"misreads": 1 << 8}
+            case.record(index * period + lane * spacing, lane, *source.round(**errors))
+    lane0 = case.decoder.lanes[0]
+    assert all((word >> 8) & ALL_QUBITS == 0 for word in lane0.words) and lane0.frame == 0
+
+
+class MissingCapWindow(Exception):
+    pass
+
+
+def search_cap_window(rounds, w_space, w_time, iterations, seed):
+    """Anneal an event, erasure and low-confidence pattern towards the longest decode."""
+    window = model.Window(rounds)
+    rng = np.random.default_rng(seed)
+    shapes = ((rounds, model.DETECTORS), (rounds, model.QUBITS), (rounds, model.DETECTORS))
+    current = [rng.random(shape) < density for shape, density in zip(shapes, (0.1, 0.1, 0.3))]
+    if rounds in CAP_WINDOWS:
+        stored = CAP_WINDOWS[rounds][0]
+        current = [np.array([[(row[field] >> bit) & 1 for bit in range(shape[1])] for row in stored], dtype=bool)
+                   for field, shape in enumerate(shapes)]
+
+    def length(pattern):
+        return model.decode_window(window, *pattern, w_space, w_time).t_peel
+
+    score = length(current)
+    best, best_score = current, score
+    for iteration in range(iterations):
+        temperature = 8.0 * (1 - iteration / iterations) + 0.5
+        candidate = [array.copy() for array in current]
+        for _ in range(rng.integers(1, 4)):
+            array = candidate[rng.integers(3)]
+            array[rng.integers(array.shape[0]), rng.integers(array.shape[1])] ^= True
+        candidate_score = length(candidate)
+        if candidate_score >= score or rng.random() < np.exp((candidate_score - score) / temperature):
+            current, score = candidate, candidate_score
+            if score > best_score:
+                best, best_score = current, score
+                if best_score >= window.d_end:
+                    break
+    weights = [1 << np.arange(shape[1]) for shape in shapes]
+    rows = [tuple(int(np.dot(array[row].astype(np.int64), weight)) for array, weight in zip(best, weights))
+            for row in range(rounds)]
+    return rows, best_score
+
+
+CASES = {
+    "workload": (workload, 11),
+    "throughput": (throughput, 12),
+    "late": (late, 13),
+    "backpressure": (backpressure, 14),
+    "config": (config, 15),
+    "gaps": (gaps, 16),
+    "clean": (clean, 17),
+    "dense": (dense, 18),
+    "boundary": (boundary, 19),
+}
+
+
+def package_window():
+    text = (REPOSITORY / "rtl" / "dec_pkg.sv").read_text()
+    return int(re.search(r"WINDOW_ROUNDS\s*=\s*(\d+)", text).group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--window", type=int, help="window depth W (default: rtl/dec_pkg.sv)")
+    parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
+    parser.add_argument("--search-cap", type=int, metavar="ITERATIONS",
+                        help="search a cap window for --window at weight 0xFF and print it (takes minutes)")
+    parser.add_argument("names", nargs="*", help="vector sets to write (default: all)")
+    arguments = parser.parse_args()
+    unknown = set(arguments.names) - set(CASES)
+    if unknown:
+        parser.error(f"unknown vector sets: {', '.join(sorted(unknown))}")
+
+    window = arguments.window or package_window()
+    if arguments.search_cap:
+        rows, length = search_cap_window(window, 15, 15, arguments.search_cap, window)
+        print(f"    {window}: ([")
+        for row in rows:
+            print(f"        (0x{row[0]:04X}, 0x{row[1]:05X}, 0x{row[2]:04X}),")
+        print(f"    ], 15, 15),  # PEEL at cycle {length}, D_END {model.Window(window).d_end}")
+        return 0
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    status = 0
+    for name in arguments.names or CASES:
+        build, seed = CASES[name]
+        case = Case(name, window, seed)
+        try:
+            build(case)
+        except MissingCapWindow:
+            print(f"{name}: no cap window is stored for W = {window}, so no file was written "
+                  f"(find one with --search-cap)", file=sys.stderr)
+            status = 1
+            continue
+        case.save(arguments.out)
+        print(case.summary())
+    return status
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
