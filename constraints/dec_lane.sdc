@@ -27,16 +27,17 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
 # the SRAMs have a typical view only
 set srams [get_lib_cells */fakeram7_*]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # test controls
-# Sign-off holds the test controls per mode. The flow leaves them free, so
-# that shift paths get hold repair along with the functional ones.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  # Each sign-off mode holds the test controls, 0 in func and 1 in shift. The
+  # flow sets no mode and leaves them free, so shift paths get hold repair too.
   set_case_analysis $test_value [get_ports {scan_en test_mode}]
 }
 

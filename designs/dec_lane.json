@@ -20,7 +20,7 @@
     {
       "port": "clk",
       "period_ns": 1.04167,
-      "target_ns": 1.0
+      "target_ns": 1.04167
     }
   ],
   "reset": {

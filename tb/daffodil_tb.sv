@@ -622,7 +622,7 @@ module daffodil_tb;
       #(when - $realtime);
   endtask
 
-  // record driver; every call starts at a falling edge of clk
+  // record driver, called on a falling edge of clk
 
   task automatic drive_record(logic valid, logic [71:0] data, int epoch);
     logic ready_seen;
@@ -661,7 +661,7 @@ module daffodil_tb;
     alive = epoch == core_epoch;
   endtask
 
-  // APB requester; a transfer starts on a falling edge of apb_clk unless start_now is set
+  // APB requester, which starts a transfer on a falling edge of apb_clk unless start_now is set
 
   int apb_start_count = 0;
   int apb_setup_count = 0;
@@ -1031,7 +1031,7 @@ module daffodil_tb;
     end
   endtask
 
-  // mirror traffic: one noisy record stream, replayed to every lane after a core reset
+  // mirror traffic, one noisy record stream replayed to every lane after a core reset
 
   logic [16:0] mirror_phase_bits = '0;
   logic [4:0] mirror_stamp = '0;
@@ -1201,7 +1201,7 @@ module daffodil_tb;
         mirror_batch(data_permille, readout_permille, erasure_permille, segment > 0 && batch == 0);
         mirror_send(epoch);
 
-        // the step of this batch has left every lane, then its length must agree
+        // once the step of this batch has left every lane, its length must agree
         limit = cycle + 2 * cap + 2000;
         while (mirror_compared < mirror_steps * half && cycle < limit)
           @(negedge clk);
@@ -1304,7 +1304,7 @@ module daffodil_tb;
     settle(100);
   endtask
 
-  // sticky gap bits after the vectors: a skipped stamp on lanes 1 and 6
+  // sticky gap bits from a skipped stamp on lanes 1 and 6
   task automatic check_gap_clear();
     bit taken;
     logic [4:0] stamp;
@@ -1403,7 +1403,7 @@ module daffodil_tb;
     $display("rst_n at point %0d pass %0d, %0.1f ns into the cycle: the write ended with %s, %0.1f ns from the assertion",
              point, pass, offset, status_name(status), done_at - core_asserted_at);
 
-    // the write in flight: done before the reset, or ended with an error once the reset has crossed
+    // the write in flight is done before the reset or ends with apb_pslverr once the reset has crossed
     if (status != APB_OK && status != APB_ERROR)
       fail($sformatf("reset point %0d: the weight write ended with %s", point, status_name(status)));
     else if (done_at < core_asserted_at && status != APB_OK)
@@ -1447,7 +1447,7 @@ module daffodil_tb;
     if (first_status != APB_OK && first_status != APB_ERROR)
       fail($sformatf("reset point %0d: the access after the reset ended with %s", point, status_name(first_status)));
 
-    // the reset has crossed by now; nothing of the write before the reset may remain
+    // the release has crossed by now, and nothing of the write cut by the reset may remain
     #(300.0);
     expect_register(weight_address(lane), 32'(WEIGHT_RESET), $sformatf("reset point %0d, write cut by the core reset", point));
     if (first_write)
@@ -1653,7 +1653,7 @@ module daffodil_tb;
     run_vectors("dense", 0);
     if (overrun_words == 0)
       fail("no word carried the overrun bit");
-    mirror_traffic(2, 5, 70, 60, 25, 1'b1);
+    mirror_traffic(3, 8, 80, 60, 30, 1'b1);
   endtask
 
   task automatic test_reset_core();
@@ -1691,6 +1691,7 @@ module daffodil_tb;
   task automatic test_reset_apb();
     int cycles;
     int epoch;
+    int stretch;
     int free_lanes [$];
     ready_mode = READY_RANDOM;
     ready_percent = 75;
@@ -1706,14 +1707,17 @@ module daffodil_tb;
     end
     fill_expected();
     word_mode = MODE_VECTORS;
-    deadline = cycle + stim_idle_sum + longint'(stim_records) * 310 + 12 * cap + 40000;
+    measure_access(cycles);
+
+    // the records are spread out so that the traffic outlasts the sweep, about 1.5 us a point
+    stretch = int'(2.0 * (cycles + 6) * 1500.0 / clk_period) / (stim_records > 0 ? stim_records : 1) + 1;
+    deadline = cycle + stim_idle_sum + longint'(stim_records) * (stretch + 10) + 12 * cap + 40000;
     deadline_reason = "the APB reset sweep";
     epoch = core_epoch;
     traffic_done = 1'b0;
     fork
-      stimulus_then_flag(epoch, 300);
+      stimulus_then_flag(epoch, stretch);
     join_none
-    measure_access(cycles);
     for (int pass = 0; pass < 2; pass++)
       for (int point = -1; point <= cycles + 4; point++)
         apb_reset_point(point, pass, free_lanes[(point + pass + 1) % free_lanes.size()],
@@ -1769,7 +1773,7 @@ module daffodil_tb;
     deadline_reason = "the clean vectors after both resets";
     run_stimulus(epoch, 0);
     finish_vectors();
-    mirror_traffic(3, 5, 30, 30, 15, 1'b0);
+    mirror_traffic(3, 8, 20 + random_below(60), 20 + random_below(50), 10 + random_below(30), 1'b0);
   endtask
 
   // main sequence
@@ -1820,7 +1824,7 @@ module daffodil_tb;
         ready_percent = 50;
         load_vectors("boundary");
         run_vectors("boundary", 0);
-        mirror_traffic(3, 5, 50, 40, 20, 1'b0);
+        mirror_traffic(4, 8, 50, 40, 20, 1'b0);
       end
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

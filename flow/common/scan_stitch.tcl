@@ -1,11 +1,9 @@
-# Stitches scan flops into chains by location, after a first global placement.
-# The flops are cut into as many vertical stripes as there are chains, with
-# equal counts. Each chain runs north through the west half of its stripe and
-# back south through the east half, row band by row band, so it starts and
-# ends at the south edge where the scan ports are.
+# Each chain takes one vertical stripe of equal flop count and runs north
+# through its west half and back south through its east half, so it starts and
+# ends at the south edge beside the scan ports.
 #
-# SDFH has only QN, so every chain inverts at each flop. Shift patterns must
-# allow for it.
+# SDFH has only QN, so the data inverts at every flop of a chain. Shift
+# patterns must allow for it.
 
 proc scan_flops {{pattern *}} {
   set flops {}

@@ -1,7 +1,6 @@
-# Replaces every DFFHQNx<n> by its scan twin SDFHx<n> of the same Vt, keeping
-# the instance name, and ties SE to the scan enable port. SI stays open until
-# the chains are stitched. Instances whose name matches a pattern in skip
-# (synchronizer stages) keep their plain flop.
+# DFFHQNx<n> becomes SDFHx<n> of the same Vt under the same name, with SE on
+# the scan enable. SI stays open until the chains are stitched. Names matching
+# a pattern in skip (synchronizer stages) keep their plain flop.
 proc scan_swap_flops {enable_port {skip {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]

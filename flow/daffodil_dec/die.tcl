@@ -54,7 +54,8 @@ set ::south_y $::margin_y
 set ::north_y [expr {$::margin_y + [snap_up [expr {$::lane_height + $::spine_height}] $::y_grid]}]
 set ::spine_bottom [expr {$::south_y + $::lane_height}]
 set ::spine_top $::north_y
-set core_width [expr {$::west_end + $::row_length + $::east_end}]
+# rounded up to the grid, since the flow trims the core to whole sites and the last lane must fit
+set core_width [snap_up [expr {$::west_end + $::row_length + $::east_end}] $::x_grid]
 set core_height [expr {$::north_y - $::margin_y + [snap_up $::lane_height $::y_grid]}]
 set die_width [expr {$core_width + 2 * $::margin_x}]
 set die_height [expr {$core_height + 2 * $::margin_y}]

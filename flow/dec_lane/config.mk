@@ -40,9 +40,15 @@ export SYNTH_ARGS ?= -noabc
 export ABC_AREA ?= 0
 
 # floorplan
-export DIE_AREA = 0 0 137.376 138.24
-export CORE_AREA = 1.08 1.08 136.296 137.16
-export MIN_ROUTING_LAYER = M1
+# The core holds the synthesized cells (5,445 um2 at W = 8), 302 um2 more for
+# the scan flops, 45 um2 of taps and 1,208 um2 of macros with their keep-out
+# at 53%, nearly square on the row and M4 track grid.
+export DIE_AREA = 0 0 116.992 116.64
+export CORE_AREA = 1.08 1.08 115.992 115.56
+
+# The lane owns M1 to M6 and the top passes over it on M7. M1 carries only
+# cell pins and rails, as everywhere on this platform, so signals start at M2.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16

@@ -22,7 +22,7 @@ proc lane_ports {patterns} {
         lappend group [list $base [expr {$bit eq "" ? 0 : $bit}] $name]
       }
     }
-    foreach entry [lsort -integer -index 1 [lsort -index 0 $group]] {
+    foreach entry [lsort -index 0 [lsort -integer -index 1 $group]] {
       lappend names [lindex $entry 2]
     }
   }

@@ -47,7 +47,6 @@ class Qubit:
         self.noise = noise
         self.phase = 0
         self.stamp = first_stamp
-        self.last = None
 
     def draw(self, probability, count):
         hits = self.rng.random(count) < probability
@@ -74,7 +73,6 @@ class Qubit:
 
         stamp = self.stamp
         self.stamp = (stamp + 1) % 32
-        self.last = (stamp, record)
         return stamp, record
 
     def skip(self, **errors):
@@ -126,9 +124,6 @@ class Case:
         value = self.decoder.apb_read(address)
         self.emit(time, model.OP_READ, (address << 32) | value, SETTLE)
         return value
-
-    def lane_words(self, lane):
-        return self.decoder.lanes[lane].words
 
     def save(self, folder):
         self.emit(self.now + 1, model.OP_DRAIN, 0)
@@ -276,8 +271,10 @@ def config(case):
     spacing = 5
     period = spacing * LANES
     sources = [Qubit(rng, CLEAN if lane == 4 else SPARSE, int(rng.integers(32))) for lane in range(LANES)]
-    weight = lambda lane: model.ADDR_WEIGHT + 4 * lane  # noqa: E731
     rounds_register = model.ADDR_LANE + model.LANE_STRIDE * 4 + model.OFFSET_ROUNDS
+
+    def weight(lane):
+        return model.ADDR_WEIGHT + 4 * lane
 
     for lane, value in ((1, 0x26), (2, 0x82), (3, 0xFFFFFF40), (6, 0xFF)):
         case.write(0, weight(lane), value)

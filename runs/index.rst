@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with the flow's own parasitics estimate unless the record
+says otherwise. WNS and TNS are setup figures at 1.0 ns, the revision B period.
+A dash means that the stage was not reached.
+
+=========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
+Run                        W       Stage      WNS (ps)    TNS      Hold    Overflow  DRC  Area (um2)   Record
+=========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
+trial-array-w8/12/16       8-16    synthesis  -           -        -       -         -    5,045 to     trial_synthesis.rst
+                                                                                           10,975
+lane-a-place-w12           12      placement  +131        0        -       -         -    8,878        trial_synthesis.rst
+lane-a-place-w8-slvt       8       placement  +135        0        -       -         -    -            trial_synthesis.rst
+lane-a-place-w8            8       placement  +108        0        -       -         -    6,610        lane_placement_w8.rst
+top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
+=========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
+
+Hold, overflow and DRC count need the clock tree and routing, which no run
+has reached yet.
