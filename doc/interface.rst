@@ -82,8 +82,11 @@ or not. ``corr_data`` is {1'b0, lane, word}.
 Registers
 ---------
 
-Addresses are byte addresses. Accesses are 32-bit. A read of an unused address
-returns zero and a write to it or to a read-only register is ignored. Counters
+Addresses are byte addresses. Accesses are 32-bit. A read of an unused or unaligned address
+returns zero, and a write to it or to a read-only register is ignored and
+completes without ``apb_pslverr``. Bits above a register's fields read as zero.
+A transfer takes four wait states, or six when it must first wait for the
+acknowledge of the one before to fall. Counters
 marked (s) saturate at their largest value, the others wrap. Every register is
 reset by ``rst_n``.
 
@@ -133,9 +136,10 @@ A GAP write-one-to-clear and a new gap on that lane    The new gap is kept.
 A full store and a new round for that lane             The record and every record behind it are
                                                        held with ``rec_ready`` low until the lane
                                                        has loaded a step.
-``rst_n`` alone during traffic                         Records and words in flight are lost,
+``rst_n`` alone during traffic                         Records and words in flight are lost.
                                                        ``rec_ready``, ``corr_valid`` and
-                                                       ``corr_logical`` are low, APB transfers
+                                                       ``corr_logical`` are low from the fourth
+                                                       ``clk`` edge after ``rst_n`` falls, APB transfers
                                                        complete with ``apb_pslverr`` until the
                                                        release has crossed. Registers return to
                                                        their reset values.

@@ -21,19 +21,25 @@ Parameters
 ----------
 
 ============================  =====================================  ===============
-Name                          Value                                  At W = 12
+Name                          Value                                  At W = 8
 ============================  =====================================  ===============
-``WINDOW_ROUNDS`` (W)         even, 8 to 16                          12
-Nodes                         16 W                                   192
+``WINDOW_ROUNDS`` (W)         even, 8 to 16                          8
+Nodes                         16 W                                   128
 Label width (LW)              ceil(log2(16 W + 1))                   8
 Reduction latency (R)         3                                      3
-Load length (T_LOAD)          W/2 + 6                                12
-Commit length (T_COMMIT)      W/2 + 2                                8
-Step cycle cap (C)            160 W - 40                             1,880
-Forced peel cycle (D_END)     C - 1 - T_COMMIT                       1,871
+Load length (T_LOAD)          W/2 + 6                                10
+Commit length (T_COMMIT)      W/2 + 2                                6
+Step cycle cap (C)            160 W - 40                             1,240
+Forced peel cycle (D_END)     C - 1 - T_COMMIT                       1,233
 ============================  =====================================  ===============
 
-The step period is W/2 rounds of 320 cycles, which is 1,920 cycles at W = 12,
+``WINDOW_ROUNDS`` is 8. The trial synthesis gave 44,834 cells for the lane at
+W = 8 and 67,004 at W = 12, against the 26,000 that were planned, so the
+smallest depth was taken (runs/trial_synthesis.rst). It is set in the package
+``dec_pkg``, and the reference model, the test vectors and the ID register
+follow it.
+
+The step period is W/2 rounds of 320 cycles, which is 1,280 cycles at W = 8,
 so the cap leaves 40 cycles for the record and egress pipelines.
 
 Rounds and streams
@@ -333,6 +339,16 @@ the next step base NB, the first-step bit, the load base LB (base of the next
 step to load, advanced by W/2 on each ``stat_loaded``), the count of issued
 steps not yet loaded, and the ingress credits.
 
+The sequencer decides on the head record in one cycle and updates that lane's
+state in the next. A record for the lane that was handled in the cycle before
+therefore waits one cycle. Dropped records never wait. The lane enable that
+closes a stream is the one that the record was judged against.
+
+The record and step bus takes j+1 relay stages to lane column j (lanes j and
+j+4), and a record reaches the lane's input register 2+j cycles after it is
+transferred at the pins. Credits and ``stat_loaded`` return in j+1 cycles.
+Words take 5-j cycles from the lane to ``corr_data``.
+
 The spine carries one shared record bus and per-lane valid and step signals
 east from the sequencer, with a relay register at least every 150 um, and the
 lanes' credit, status and correction signals back. Every lane sees its records
@@ -345,19 +361,21 @@ clock edge at which the word is transferred. ``corr_logical[q]`` is bit 0 of
 qubit q's frame: the logical X measurement of a phase-flip repetition code can
 be read on any one data qubit, and data qubit 0 is the one used here.
 
-Cycle budget at W = 12
-~~~~~~~~~~~~~~~~~~~~~~
+Cycle budget at W = 8
+~~~~~~~~~~~~~~~~~~~~~
 
 ============================================================  ==========
 Stage                                                         Cycles
 ============================================================  ==========
 ``rec_`` pins to the record written in the lane                 at most 8
-step, from its start to its last word written                  at most 1,880
-egress, with all eight lanes committing together               at most 60
-total from a step's last record to its last word leaving       at most 1,948
+step, from its start to its last word written                  at most 1,240
+egress, with all eight lanes committing together               at most 44
+total from a step's last record to its last word leaving       at most 1,292
 ============================================================  ==========
 
-The total is held to 1,960 by the bench figure ``latency_cycles``.
+The step period is 1,280 cycles, so a step that ran to its cap would still
+leave the lane on time. The bench figure ``latency_cycles`` holds the total to
+the specification's 1,960.
 
 APB and resets
 --------------
@@ -384,7 +402,9 @@ other:
   acknowledge low. A write that is in progress when ``apb_rst_n`` asserts is
   done entirely or not at all.
 * While the core is in reset, ``rec_ready`` and ``corr_valid`` are low and
-  ``corr_logical`` is zero.
+  ``corr_logical`` is zero, from the fourth ``clk`` edge after ``rst_n`` falls,
+  since the reset reaches the registers through the synchronizer and three
+  relay stages.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -418,6 +438,46 @@ timing figure through an SRAM is therefore an estimate.
 Port budgets in ``func`` count from the mean register clock arrival: 400 ps on
 the ``rec_`` ports, 500 ps on the ``corr_`` ports, 5 ns on the APB ports. In
 ``shift`` the scan ports carry 5 ns.
+
+Floorplan
+---------
+
+The die holds two rows of four lanes with a spine of top logic between them.
+Lanes 0 to 3 form the north row, west to east, in R0 with their pins on their
+south edge. Lanes 4 to 7 form the south row in MX, so every lane's pin edge
+faces the spine. Records enter on the west edge at the spine's height and
+corrections leave on the east edge. ``clk``, the resets, the APB and the scan
+ports come from the south edge through the channel between lanes 5 and 6.
+
+====================  ======================================================
+Item                  Value (W = 8)
+====================  ======================================================
+Lane outline          116.992 x 116.640 um, core 114.912 x 114.48 um
+Lane utilization      53% at floorplan (cells, scan flops, taps and macros
+                      with their keep-outs over the core)
+Lane pitch            127.008 um, so the channels are 10.016 um
+Spine                 24.3 um high
+Die                   505.008 x 264.060 um
+Routing               lanes M1 to M6, top M1 to M7, M8 and M9 for power
+====================  ======================================================
+
+The lane core is the synthesized cell area (5,445 um2), the scan flops'
+extra area (302 um2), the taps (45 um2) and the macros with 2.16 um keep-outs
+(1,208 um2), over 0.53. The spine is the least height that carries the record
+bus and the eight return streams on M4 and M6 at half their tracks. The top's
+own cells need only about 13 um of it at 45% utilization.
+
+Inside a lane the pins sit on the south edge, ``rec_`` and ``seq_`` in the west
+half, ``corr_`` and ``stat_`` in the east half and ``clk`` at the centre. The
+two record SRAMs stand at the south-west with their pin edges facing each
+other across the loader's channel, the correction buffer at the south-east
+with its pins facing west, and the node array fills the rest. The lane's grid
+has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with its supply
+pins on M6. The top adds M5 and M6 straps in the spine, M7 straps over the
+lanes and an M8 and M9 mesh.
+
+These outlines follow the trial netlist. They are fixed at RTL freeze, which
+has not been declared.
 
 Test
 ----

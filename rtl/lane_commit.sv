@@ -101,7 +101,7 @@ module lane_commit #(
       credits <= 3'(CREDITS);
       fetched <= 1'b0;
       corr_valid <= 1'b0;
-      cm_room <= 1'b0;
+      cm_room <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;

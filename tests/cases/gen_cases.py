@@ -257,7 +257,8 @@ def late(case):
 def backpressure(case):
     window = case.window
     rng = case.rng
-    steps = -(-150 // window.half)
+    # enough rounds that the store fills behind the 64-word correction buffer
+    steps = -(-360 // window.half)
     rounds = step_rounds(window, steps)
     sources = [Qubit(rng, SPARSE, int(rng.integers(32))) for _ in range(LANES)]
     for index in range(rounds):
@@ -535,7 +536,8 @@ def search_cap_window(rounds, w_space, w_time, iterations, seed):
                    for field, shape in enumerate(shapes)]
 
     def length(pattern):
-        return model.decode_window(window, *pattern, w_space, w_time).t_peel
+        decode = model.decode_window(window, *pattern, w_space, w_time)
+        return decode.t_peel + int(decode.overrun)
 
     score = length(current)
     best, best_score = current, score
@@ -550,7 +552,7 @@ def search_cap_window(rounds, w_space, w_time, iterations, seed):
             current, score = candidate, candidate_score
             if score > best_score:
                 best, best_score = current, score
-                if best_score >= window.d_end:
+                if best_score > window.d_end:
                     break
     weights = [1 << np.arange(shape[1]) for shape in shapes]
     rows = [tuple(int(np.dot(array[row].astype(np.int64), weight)) for array, weight in zip(best, weights))
@@ -594,7 +596,7 @@ def main():
         print(f"    {window}: ([")
         for row in rows:
             print(f"        (0x{row[0]:04X}, 0x{row[1]:05X}, 0x{row[2]:04X}),")
-        print(f"    ], 15, 15),  # PEEL at cycle {length}, D_END {model.Window(window).d_end}")
+        print(f"    ], 15, 15),  # overrun: {length > model.Window(window).d_end}")
         return 0
 
     arguments.out.mkdir(parents=True, exist_ok=True)
