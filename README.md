@@ -17,14 +17,15 @@ correction SRAMs in red (run lane-a-place-w8).
 exists at full size, the testbench runs on the RTL, the lane is placed on its
 floorplan and the top is synthesized and floorplanned. No level has a clock
 tree, routing or GDS yet. Figures below come from commit `77d5231` plus the
-work in the commit that adds this README, and each names its run.
+work up to the commit that adds runs/bench_mutants.rst, and each names its
+run (runs/index.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, revision A / B | 960 MHz / 1.0 GHz | lane placed: +108 ps at 1.0 ns, ideal clock | lane-a-place-w8 |
-| Throughput per lane | one round per 320 cycles | 13.5 cycles per round | bench `throughput` |
+| Throughput per lane | one round per 320 cycles | 13.5 cycles per round | bench `throughput` (function-a-1) |
 | Step length | at most 1,920 cycles | 94 cycles (longest in the workload) | bench `workload` |
 | Latency, last record to last word | at most 1,960 cycles | 110 cycles | bench `workload` |
 | Cells per lane | about 26,000 (limit 52,000) | 44,834 at W = 8 | trial_synthesis |
@@ -52,6 +53,8 @@ Open, each listed in signoff/pending where the sign-off tool judges it:
   comes near 26,000 (counts in runs/trial_synthesis.rst).
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
+- Four mutants survive the bench (runs/bench_mutants.rst) and have no better
+  test yet.
 - Coverage, gate-level simulation, equivalence and the project's own flat
   timing, insertion delay, IR sum and scan flush scripts are not written or
   not run yet.
