@@ -127,6 +127,20 @@ A record that is dropped (reserved bit set, disabled lane, duplicate, late flag
 out of its window) is never held. Holding changes when a record is handled,
 never how. The outcome depends only on the order of records at ``rec_data``.
 
+Rules at the edges
+~~~~~~~~~~~~~~~~~~
+
+* Clearing a lane's enable bit closes its open stream when the write takes
+  effect. The rounds that no issued step commits are added to the dropped-round
+  count then, and the gap bit is not set.
+* The reserved bits are checked first, then the lane enable, so a late flag
+  for a disabled lane counts as a record for a disabled lane.
+* A duplicate is any record whose stamp equals that of the last stored round,
+  whatever it carries. A stamp that goes backwards is a gap.
+* A late record uses only bits [32:16] and counts as merged even when it
+  carries no flag.
+* The record that opens a stream counts as a stored round.
+
 Decoding graph
 --------------
 
@@ -218,7 +232,8 @@ reduction from the node flags to the step controller.
 
 PEEL is one cycle. It is cycle D_END at the latest. If the phase sequence has
 not reached PEEL by then, PEEL is forced at D_END and the step is an overrun.
-PEEL selects the parent edge of every node with P not SELF and p = 1. This is
+A phase sequence that reaches PEEL by itself exactly at D_END is not an
+overrun. PEEL selects the parent edge of every node with P not SELF and p = 1. This is
 the correction: a tree edge is in it exactly when the subtree below it has odd
 parity. After an overrun it is formed the same way from the state at D_END.
 
@@ -234,7 +249,11 @@ The carried boundary state (carry, 16 bits) has bit d set if the time edge of
 (d, W/2-1) is selected. It is applied to row 0 of the next step of the same
 stream. Each committed mask is also XORed into F.
 
-A step takes t_PEEL + 1 + T_COMMIT cycles, never more than C. Its length is
+A step takes t_PEEL + 1 + T_COMMIT cycles, never more than C. The cap is a
+safety net: an odd cluster is never more than eight space edges from the
+boundary, so random errors, however dense, end far below it, and only
+constructed windows reach it (the testbench's ``dense`` run uses such
+windows). Its length is
 reported to the core registers.
 
 A lane starts the next issued step when it has no step running, its correction

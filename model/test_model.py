@@ -359,7 +359,7 @@ def load_generator():
     return generator
 
 
-@pytest.mark.parametrize("rounds", [8, 12])
+@pytest.mark.parametrize("rounds", [8, 12, 16])
 def test_cap_window_gives_overrun_words(rounds):
     rows, w_space, w_time = load_generator().CAP_WINDOWS[rounds]
     window = Window(rounds)
