@@ -262,6 +262,26 @@ if {[catch {
     }
   }
 
+  # every supply pin of every instance on a supply net
+  set unconnected {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected] == 0} {
+    pass "every supply pin on its supply net"
+  } else {
+    fail "[llength $unconnected] supply pins unconnected, first [lrange $unconnected 0 4]"
+  }
+
   # flops: every one a scan flop, clocked from clk
   set plain 0
   set scan {}

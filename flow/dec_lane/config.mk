@@ -59,4 +59,5 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/connect_supplies.tcl
 export PLACE_DENSITY = 0.62

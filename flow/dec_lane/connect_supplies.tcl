@@ -1,0 +1,2 @@
+# buffers added by repair during placement come without supply connections
+global_connect
