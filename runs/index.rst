@@ -14,6 +14,7 @@ trial-array-w8/12/16       8-16    synthesis  -           -        -       -    
 lane-a-place-w12           12      placement  +131        0        -       -         -    8,878        trial_synthesis.rst
 lane-a-place-w8-slvt       8       placement  +135        0        -       -         -    -            trial_synthesis.rst
 lane-a-place-w8            8       placement  +108        0        -       -         -    6,610        lane_placement_w8.rst
+lane-a-place-w8-2          8       placement  +61         0        -       -         -    6,610        lane_placement_w8.rst
 function-a-1               8       RTL        -           -        -       -         -    -            bench_mutants.rst
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================

@@ -48,3 +48,23 @@ Not as planned: the placer put array row 0 at the north end and row 7 next to
 the SRAMs, where the plan puts row 0 next to the pins. The load bus into rows 0
 and 1 is registered at both ends and met timing, so no region constraint was
 added. Clock tree, routing and sign-off were not run.
+
+A supply check added to ``lane-check`` afterwards failed on this database::
+
+    FAIL 4978 supply pins unconnected, first place5389/VDD place5389/VSS ...
+
+The buffers that repair adds during placement were never connected to VDD and
+VSS. The flow now runs ``global_connect`` before detailed placement
+(flow/dec_lane/connect_supplies.tcl), and the check passes on a database with
+that step applied.
+
+A second run (lane-a-place-w8-2) from an empty build folder, with that step
+and the commit's reset value of ``cm_room`` changed in the RTL, gave at
+detailed placement::
+
+    worst slack max 60.8      (1.0 ns, make lane-timing TIMING_STAGE=3_place TIMING_REV=b)
+    worst slack max 102.5     (1.04167 ns, the flow's own report)
+
+The worst path is again a root-propagation hop (row 5 to row 6, column 8). The
+47 ps lost against the first run were not traced; the lane still meets 1.0 ns
+at placement, with less margin for the clock tree and routing.

@@ -24,7 +24,7 @@ run (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A / B | 960 MHz / 1.0 GHz | lane placed: +108 ps at 1.0 ns, ideal clock | lane-a-place-w8 |
+| Core clock, revision A / B | 960 MHz / 1.0 GHz | lane placed: +61 ps at 1.0 ns, ideal clock | lane-a-place-w8-2 |
 | Throughput per lane | one round per 320 cycles | 13.5 cycles per round | bench `throughput` (function-a-1) |
 | Step length | at most 1,920 cycles | 94 cycles (longest in the workload) | bench `workload` |
 | Latency, last record to last word | at most 1,960 cycles | 110 cycles | bench `workload` |
