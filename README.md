@@ -16,9 +16,9 @@ correction SRAMs in red (run lane-a-place-w8).
 **Status: not signed off.** The design is at the trial netlist: every unit
 exists at full size, the testbench runs on the RTL, the lane is placed on its
 floorplan and the top is synthesized and floorplanned. No level has a clock
-tree, routing or GDS yet. Figures below come from commit `77d5231` plus the
-work up to the commit that adds runs/bench_mutants.rst, and each names its
-run (runs/index.rst).
+tree, routing or GDS yet. Each figure below names its run (runs/index.rst).
+The bench and mutants figures come from commit `0597e6f` and the placed lane's
+timing from commit `1c9b910`. The lane picture is of the first placed run.
 
 ## Targets and results
 
@@ -53,6 +53,8 @@ Open, each listed in signoff/pending where the sign-off tool judges it:
   comes near 26,000 (counts in runs/trial_synthesis.rst).
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
+- The lane's slack at placement fell from +108 ps to +61 ps between two runs,
+  not yet traced (runs/lane_placement_w8.rst).
 - Four mutants survive the bench (runs/bench_mutants.rst) and have no better
   test yet.
 - Coverage, gate-level simulation, equivalence and the project's own flat
