@@ -44,7 +44,13 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 # port environment
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on clk, since the model
+# would otherwise count that driver into every arc.
+if {[lane_setting LANE_VIEW 0]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 $outputs
 
 # port budgets, from the mean register clock arrival

@@ -24,6 +24,8 @@ module lane_loader #(
   output logic        stat_loaded
 );
 
+  // The first read waits for cycle 2 because a late-flag merge may still write
+  // back in cycle 1.
   localparam int HALF = WINDOW_ROUNDS / 2;
   localparam int FIRST_READ = 2;
   localparam int LAST_READ = FIRST_READ + HALF;
@@ -31,10 +33,10 @@ module lane_loader #(
   localparam int LAST_SHIFT = LAST_READ + 2;
   localparam int TICK_WIDTH = $clog2(LAST_SHIFT + 1);
 
-  // Each read fetches the pair (x, x+1) with x = base+W-1-2k, newest pair first.
-  // Pair k and the older round of pair k-1 form the rows of one shift, so the
-  // first read takes x alone and the last one takes base-1 only for a
-  // continuing stream.
+  // Read k fetches rounds x and x+1 with x = base+W-1-2k. A shift takes the
+  // newer round of one read and the older round of the read before, so the
+  // first read needs x alone and the last one needs base-1 only when the
+  // stream continues.
   logic                  active;
   logic [TICK_WIDTH-1:0] tick;
   logic                  first;

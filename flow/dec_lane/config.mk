@@ -61,3 +61,8 @@ export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
+
+
+# clock tree onwards, in a file of its own so that a change there reruns only
+# those stages
+include $(LANE_FLOW)/config_route.mk

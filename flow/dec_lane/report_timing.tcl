@@ -1,11 +1,18 @@
-# setup timing of a placed lane with placement parasitics; the slack figures
-# are the worst over both corners, which is the slow one for setup
+# setup timing of a lane stage, with placement parasitics before routing and
+# the extracted ones after; the worst slack over both corners is the slow one
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(TIMING_STAGE) eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 puts "stage $::env(TIMING_STAGE), clk period [get_property [get_clocks clk] period] ps, slow corner"
 report_worst_slack -max -digits 1
