@@ -10,9 +10,9 @@ LANE_CONFIG = $(abspath flow/dec_lane/config.mk)
 # line. DFFHQx4 has no scan twin and would stop the scan flop swap.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Synthesis maps to LVT and RVT only. SLVT stays loaded for timing repair and
-# for the revision B ECO, which would otherwise find the 25% cap used up.
-LANE_SYNTH_DONT_USE = $(LANE_DONT_USE) *_ASAP7_75t_SL
+# Every stage gets the same list, since the flow maps again when the list
+# changes between stages. Synthesis therefore uses SLVT too, and its share is
+# counted against the revision's cap on the routed lane.
 
 # Each stage runs again when the content of its inputs changes (scripts/stage_stamp.py).
 LANE_STAMP = $(PYTHON) scripts/stage_stamp.py $(LANE_WORK)
@@ -30,7 +30,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 lane-synth:
 	$(LANE_STAMP) 1 synth -- $(LANE_SYNTH_INPUTS)
-	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)" synth
+	$(LANE_ORFS) synth
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/synth.v
 
 lane-floorplan: lane-synth
@@ -84,7 +84,7 @@ lane-trial:
 	$(LANE_ORFS) DESIGN_NAME=$(TRIAL_TOP) DESIGN_NICKNAME=trial \
 		FLOW_VARIANT=$(TRIAL_TOP)_w$(TRIAL_W) \
 		VERILOG_TOP_PARAMS="WINDOW_ROUNDS $(TRIAL_W)" \
-		DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)" synth
+		DONT_USE_CELLS="$(LANE_DONT_USE) *_ASAP7_75t_SL" synth
 
 # slow-corner setup timing of a placed stage, at the revision's period
 TIMING_STAGE ?= 3_3_place_gp

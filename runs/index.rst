@@ -15,9 +15,10 @@ lane-a-place-w12           12      placement  +131        0        -       -    
 lane-a-place-w8-slvt       8       placement  +135        0        -       -         -    -            trial_synthesis.rst
 lane-a-place-w8            8       placement  +108        0        -       -         -    6,610        lane_placement_w8.rst
 lane-a-place-w8-2          8       placement  +61         0        -       -         -    6,610        lane_placement_w8.rst
+lane-a-route-1             8       routed     +79         0        +10.8   0         0    5,818        lane_route_a.rst
 function-a-1               8       RTL        -           -        -       -         -    -            bench_mutants.rst
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
-Hold, overflow and DRC count need the clock tree and routing, which no run
-has reached yet.
+Hold is the worst over both corners at the revision A period, from
+sign-off's extracted timing. DRC counts the violations that sign-off judges.
