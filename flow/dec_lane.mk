@@ -58,6 +58,8 @@ lane-final: lane-route
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/final.sdc
+	cp $(LANE_RESULTS)/6_final.v $(LANE_WORK)/final.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/final.spef
 
 # LEF and one timing view a corner, each corner in a session of its own
 LANE_VIEW_CORNERS = slow fast typical
