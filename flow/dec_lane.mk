@@ -16,7 +16,7 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Each stage runs again when the content of its inputs changes (scripts/stage_stamp.py).
 LANE_STAMP = $(PYTHON) scripts/stage_stamp.py $(LANE_WORK)
-LANE_SYNTH_INPUTS = $(wildcard rtl/*.sv) constraints/dec_lane.sdc flow/dec_lane/config.mk flow/dec_lane.mk
+LANE_SYNTH_INPUTS = rtl/dec_pkg.sv $(wildcard rtl/uf_*.sv rtl/lane_*.sv) rtl/clock_gate.sv rtl/dec_lane.sv constraints/dec_lane.sdc flow/dec_lane/config.mk '=$(LANE_DONT_USE)'
 LANE_FLOORPLAN_INPUTS = $(addprefix flow/dec_lane/,floorplan.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
 LANE_PLACE_INPUTS = $(addprefix flow/dec_lane/,pins.tcl scan_chains.tcl connect_supplies.tcl) flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = $(addprefix flow/dec_lane/,config_route.mk cts_pre.tcl cts_post.tcl)

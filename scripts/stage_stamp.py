@@ -3,6 +3,8 @@
 
 usage: stage_stamp.py WORK STAGE NAME -- INPUT...
 
+An INPUT that starts with '=' is a setting, hashed as its text.
+
 The hash of the inputs is kept in WORK/stamps/NAME. When it differs, every
 result, log and report of stage STAGE (the leading digit of the flow's file
 names) and of the later stages is removed, so the flow runs them again. When
@@ -25,6 +27,8 @@ def main():
     digest = hashlib.sha256()
     for path in inputs:
         digest.update(path.encode() + b"\0")
+        if path.startswith("="):
+            continue
         with open(path, "rb") as handle:
             digest.update(handle.read())
     digest = digest.hexdigest()
@@ -33,7 +37,8 @@ def main():
     old = open(stamp).read().strip() if os.path.exists(stamp) else ""
     if old == digest:
         for path in inputs:
-            os.utime(path, (946684800, 946684800))
+            if not path.startswith("="):
+                os.utime(path, (946684800, 946684800))
         print(f"stage_stamp: {name} unchanged")
         return
 
