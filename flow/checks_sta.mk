@@ -1,0 +1,112 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+CHECKS_REV ?= $(or $(REV),a)
+CHECKS_STA = $(BUILD)/checks/sta
+STA_THREADS ?= 2
+
+# whole sign-off runs and final databases of both levels
+LANE_SIGNOFF ?= $(BUILD)/signoff/lane-full
+TOP_SIGNOFF ?= $(BUILD)/signoff/top-full
+LANE_FINAL ?= $(BUILD)/dec_lane/$(CHECKS_REV)
+TOP_FINAL ?= $(BUILD)/daffodil_dec/$(CHECKS_REV)
+LANE_COUNT = 8
+
+# kit libraries of a corner, as the platform lists them, for every Vt in use
+ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_VTS ?= LVT RVT SLVT
+ASAP7_LIB_PARTS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+SRAM_LIBS = $(ASAP7_LIBS)/fakeram7_128x64.lib $(ASAP7_LIBS)/fakeram7_64x28.lib
+kit_libs = $(foreach vt,$(ASAP7_VTS),$(addprefix $(ASAP7_LIBS)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(ASAP7_LIB_PARTS))))
+corner_libs = $(patsubst $(ASAP7_LIBS)/asap7sc7p5t_SEQ_%,$(CHECKS_STA)/liberty/asap7sc7p5t_SEQ_%,$(call kit_libs,$(1))) $(SRAM_LIBS)
+
+# flat timing, one session for each mode and corner
+# Corners carry the sign-off tool's names, which are also its SPEF names. An empty parasitics folder
+# gives a dry run, which never passes.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+FLAT_LANE_PARASITICS ?= $(LANE_SIGNOFF)/parasitics
+FLAT_SDC ?= constraints/daffodil_dec.sdc
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_STA)/flat_$(mode)_$(corner).rpt))
+
+# insertion delay and skew, measured in the func sessions
+CLOCK_MODE = func
+CLOCK_INSERTION_LIMIT ?= 595
+CLOCK_SKEW_LIMIT ?= 100
+CLOCK_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_STA)/clock_$(corner).rpt)
+
+SLVT_LIMIT ?= 28
+LANE_FINAL_DB ?= $(LANE_FINAL)/final.odb
+TOP_FINAL_DB ?= $(TOP_FINAL)/final.odb
+
+# the plan's shares of the 3% static drop
+IR_TOTAL_PCT ?= 3.0
+IR_TOP_PCT ?= 2.0
+IR_LANE_PCT ?= 1.0
+
+.PHONY: flat-timing clock-insertion slvt-share ir-sum checks-sta checks-sta-force
+
+checks-sta: flat-timing clock-insertion slvt-share ir-sum
+
+checks-sta-force:
+
+# the first line of each session's report, and a miss if any line is not a pass
+define summarize
+	@head -q -n 1 $(2) > $(1)
+	@cat $(1)
+	@! grep -q -v ' PASS$$' $(1)
+endef
+
+# A clock gate that test_mode or scan_en holds open passes no rising edge in OpenSTA, since the condition
+# of its falling-only arc disables its default arc. Copies of the sequential libraries drop that
+# condition, so that the registers behind the gates are timed in shift.
+SEQ_LIBS = $(filter $(CHECKS_STA)/liberty/%,$(foreach corner,$(FLAT_CORNERS),$(call corner_libs,$(corner))))
+
+$(CHECKS_STA)/liberty/%.lib: $(ASAP7_LIBS)/%.lib
+	@mkdir -p $(dir $@)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.tmp
+	@! cmp -s $< $@.tmp
+	@mv $@.tmp $@
+
+$(CHECKS_STA)/flat_%.rpt: checks-sta-force $(SEQ_LIBS)
+	@mkdir -p $(CHECKS_STA)
+	@rm -f $@ $(if $(filter $(CLOCK_MODE),$(word 1,$(subst _, ,$*))),$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt)
+	@echo "flat timing $*: $(FLAT_TOP_NETLIST) with $(FLAT_LANE_NETLIST), log in $(CHECKS_STA)/flat_$*.log"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_REVISION=$(CHECKS_REV) FLAT_REPORT=$@ FLAT_SDC=$(FLAT_SDC) \
+	FLAT_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
+	LANE_COUNT=$(LANE_COUNT) CLOCK_MODE=$(CLOCK_MODE) CLOCK_SCRIPT=scripts/clock_insertion.tcl \
+	CLOCK_NAME=clk CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_REPORT=$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt \
+	sta -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_STA)/flat_$*.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_STA)/flat_$*.log; exit 1; }
+
+$(CHECKS_STA)/clock_%.rpt: $(CHECKS_STA)/flat_$(CLOCK_MODE)_%.rpt
+	@test -f $@
+
+flat-timing: $(FLAT_REPORTS)
+	$(call summarize,$(CHECKS_STA)/flat_timing.rpt,$^)
+
+clock-insertion: $(CLOCK_REPORTS)
+	$(call summarize,$(CHECKS_STA)/clock_insertion.rpt,$^)
+
+slvt-share:
+	@mkdir -p $(CHECKS_STA)
+	@rm -f $(CHECKS_STA)/slvt_share.rpt
+	@LANE_DB=$(LANE_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) LANE_COUNT=$(LANE_COUNT) SLVT_LIMIT=$(SLVT_LIMIT) \
+	SLVT_REPORT=$(CHECKS_STA)/slvt_share.rpt \
+	openroad -exit -no_init -no_splash -threads 1 scripts/slvt_share.tcl > $(CHECKS_STA)/slvt_share.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_STA)/slvt_share.log; exit 1; }
+	@cat $(CHECKS_STA)/slvt_share.rpt
+	@head -n 1 $(CHECKS_STA)/slvt_share.rpt | grep -q ' PASS$$'
+
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) \
+	  --total $(IR_TOTAL_PCT) --top-share $(IR_TOP_PCT) --lane-share $(IR_LANE_PCT) \
+	  --report $(CHECKS_STA)/ir_sum.rpt
