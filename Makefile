@@ -5,8 +5,10 @@ REV ?= a
 
 include flow/dec_lane.mk
 include flow/daffodil_dec.mk
+include flow/checks_sta.mk
+include flow/checks_sim.mk
 
-.PHONY: all ci model-test cases function-top function-lane early-lane early-top signoff
+.PHONY: all ci ci-function ci-flow model-test cases function-top function-lane early-lane early-top signoff signoff-lane signoff-top
 
 all: lane-place top-floorplan
 
@@ -29,4 +31,19 @@ early-lane: lane-place
 early-top: top-synth
 	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v --out $(BUILD)/signoff/early-top
 
-ci: model-test function-lane function-top lane-check early-lane early-top
+# The checks on RTL and the flow run side by side, as about 8 and 6 threads.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function: model-test function-lane function-top
+
+ci-flow: lane-check early-lane early-top
+
+# whole sign-off runs, lane first since the top's check 'levels' reads its result
+signoff-lane: lane-views
+	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lane-full
+
+signoff-top: top-final signoff-lane
+	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top-full
+
+signoff: signoff-top

@@ -1,0 +1,217 @@
+Four-state simulation and scan flush (checks-sim-1)
+===================================================
+
+Two of the project's own checks were written and run: ``make four-state``,
+an Icarus run of the top RTL with the SRAM models starting unknown, and
+``make scan-flush``, a shift simulation through every scan chain of both
+levels' netlists. Both are defined in flow/checks_sim.mk, with their scripts
+in scripts/four_state/ and scripts/scan_flush/. The runs were made on the
+working tree after commit ``a45b60f``, with Icarus Verilog 13.0 on one thread
+each.
+
+Four-state simulation
+---------------------
+
+The run compiles every file of rtl/, the two SRAM models of models/ and the
+kit's ``ICGx1`` model (read from the platform's Verilog folder) with
+``iverilog -g2012``. The testbench (scripts/four_state/four_state_tb.sv)
+holds both resets for at least 130 ns, reads ``ID``, writes and reads back a
+weight, reads ``LANE_EN``, replays the record and register items of the
+bench's ``clean`` vectors (tests/cases/clean.stim.hex), waits until no word
+has left for 1,500 cycles, and reads the eight ``STEPS`` registers.
+``corr_ready`` is low one cycle in four.
+
+The SRAM models declare their arrays without an initial value, so in a
+four-state simulator every word starts unknown, while the sign-off bench
+(two-state) keeps its own behaviour. The models were therefore not changed.
+The testbench checks at reset release that all 320 words of lane 0's three
+macros are unknown, so an initializer added later would fail the run instead
+of emptying it.
+
+Outputs are checked as follows. Control and status outputs must be 0 or 1 at
+every cycle of their own clock after their reset is released. Data outputs
+are read by the receiver only when qualified, so they are checked only then.
+
+======================  =======  ============================================
+Output                  Class    Checked
+======================  =======  ============================================
+``rec_ready``           control  every ``clk`` cycle after ``rst_n`` rises
+``corr_valid``          control  every ``clk`` cycle after ``rst_n`` rises
+``corr_logical[7:0]``   status   every ``clk`` cycle after ``rst_n`` rises;
+                                 the feedback controller reads it as a level
+``apb_pready``          control  every ``apb_clk`` cycle after ``apb_rst_n``
+                                 rises
+``apb_pslverr``         status   every ``apb_clk`` cycle after ``apb_rst_n``
+                                 rises
+``corr_data[31:0]``     data     every cycle with ``corr_valid`` high
+``apb_prdata[31:0]``    data     in the completing cycle of every read
+``scan_out[35:0]``      test     not checked: tied low in the RTL, and in
+                                 ``func`` the last flop of each chain
+======================  =======  ============================================
+
+The run also fails if it does not send every record or does not draw every
+correction word that the vectors expect, since a stalled run proves nothing.
+Result::
+
+    four-state run: 220 records, 176 of 176 correction words, 6463 core cycles and 676 APB cycles checked
+    four-state run: corr_data unknown in 0 cycles without corr_valid, apb_prdata unknown in 0 APB cycles outside a read
+    four-state run: 320 of lane 0's 320 SRAM words unknown at reset release, 268 still unknown at the end
+    FOUR STATE PASS
+
+The whole target took 2 min 22 s, of which about 2 min is elaboration and
+12 s is simulation.
+
+Icarus 13 elaborates a generate loop in time that grows with the square of
+the number of instances of its module (``PGenerate::elaborate_sig`` walks every
+scope ever made from the loop, as a profile of the compiler showed). The eight
+lanes had not finished elaborating after 32 minutes, against 18 s for one.
+scripts/four_state/prepare_rtl.sh therefore writes a copy of rtl/ into the
+build folder in which each lane instance has its own renamed copy of
+``dec_lane``, ``uf_array``, ``uf_node`` and ``uf_compare``. Only module names
+change. Icarus also reports that it ignores specify paths in the kit's cell
+models and wakes two ``always_comb`` blocks of ``core_regs`` on every address
+bit. Neither changes a value; any other line in a compile log fails the check.
+
+Bad inputs
+~~~~~~~~~~
+
+``make four-state FOUR_STATE_BAD=NAME`` applies one of two edits to the build
+copy before compiling.
+
+==================  ================================================  ==========
+Bad input           Edit                                              Result
+==================  ================================================  ==========
+none                                                                  PASS
+``unreset_frame``   the Pauli frame register loses its reset          FAIL
+``stream_start``    every step is loaded as if it continued a         PASS (miss)
+                    stream, so the first step of a stream reads the
+                    never-written round before it (review finding 1)
+==================  ================================================  ==========
+
+The first fails from the first cycle after reset::
+
+    four-state: bad input unreset_frame applied to frame_tracker.sv
+    FOUR STATE FAIL: corr_logical is xxxxxxxx in core cycle 1 after reset (at 150.048 ns)
+    ...
+    FOUR STATE FAIL: 6463 failed checks
+
+The second is not caught, and stands as a known limit of the check. A probe
+compiled beside the testbench showed the unknown round reaching the node
+array, and no unknown value at any output::
+
+    probe: lane 0 ld_event 0000xxxx at 1116000
+    probe: 24 load shifts in lane 0, 1 with an unknown event
+    FOUR STATE PASS
+
+The event bits of row 0 are unknown for one load, but the array's ``if`` and
+``case`` statements take an unknown condition as false, so the decode goes on
+with known, possibly wrong, values. The run took 7,039 cycles instead of
+6,463. RTL simulation is optimistic about unknown values in this way, so the
+check proves only that no unknown reaches a control output, not that no
+unknown is read. Whether the two-state bench catches this edit was not tried.
+A four-state run of the synthesized netlist, where gates pass unknown values
+on, was not made.
+
+Scan flush
+----------
+
+scripts/scan_flush/trace_chains.py reads a gate netlist, follows each chain
+from ``scan_in[i]`` through buffers, inverters, scan flops (``SI`` to
+``QN``) and, at the top, the lanes' scan ports down into the lane netlist,
+until it reaches ``scan_out[i]``. It fails on a chain that ends, forks,
+loops or reaches another port, and on a scan flop that is on no chain. It
+writes each chain's length and its number of inversions (every ``SDFH``
+flop inverts, as do inverters). The testbench
+(scripts/scan_flush/scan_flush_tb.sv) then holds ``test_mode`` and
+``scan_en`` high, clocks ``clk`` (and ``apb_clk`` at the top, from the same
+source) at 10 ns, and shifts the pattern 0011 0101 with a marker, a run of
+eight ones that the pattern never holds, into every chain. Each output bit
+from the cycle of the chain's length on must equal the bit shifted in that
+many cycles before, inverted if the inversion count is odd, and the marker
+must arrive after exactly that many cycles.
+
+The cells are the kit's Verilog models, which exist only for RVT. The target
+writes a copy for each flavour in use (R, L, SL) into the build folder and
+gives flop outputs a delay of 10 ps. Without it a zero-delay flop on a short
+branch of the clock tree could update before a neighbour on a longer branch
+has sampled it. The SRAMs use models/. The top runs flat, with the lane
+netlist in all eight lane instances, so the lanes' chains are also flushed
+through the top's ports and buffers.
+
+The netlists were written by ``write_verilog -remove_cells {TAPCELL* FILLER*
+DECAP*}`` from the lane's placed, routed and final databases and from the
+top's database after clock tree synthesis. The lane's final netlist is the
+same as its routed one. The netlist that the sign-off tool wrote from the
+lane's final database (build/signoff/lane-full/layout/final.v) was flushed as
+well. The top had no final database yet.
+
+=====================  =======  ==============================  ============  ========
+Netlist                Chains   Flops per chain                 Shift cycles  Time
+=====================  =======  ==============================  ============  ========
+lane, placed           4        1,034 / 1,034 / 1,034 / 1,035   1,123         1 min 30 s
+lane, routed           4        1,034 / 1,034 / 1,034 / 1,035   1,123         1 min 3 s
+lane, final (tool's)   4        1,034 / 1,034 / 1,034 / 1,035   1,123         1 min 34 s
+top with lanes, flat   36       lanes 1,034 or 1,035; top       1,367         25 min
+                                1,279 / 1,279 / 59 / 1,279
+=====================  =======  ==============================  ============  ========
+
+Each chain's inversion count equals its length. No chain holds an inverter,
+so chains of an odd number of flops (1,035, 1,279 and 59) deliver the pattern
+inverted. The top's chain 34 is the APB chain. All 36,992 scan flops of the
+flat top (3,896 of the top and 4,137 in each lane) lie on a chain. Result of
+the top::
+
+    daffodil_dec chain 31: length 1035, inversions 1035, marker after 1035 cycles, 0 mismatches
+    daffodil_dec chain 32: length 1279, inversions 1279, marker after 1279 cycles, 0 mismatches
+    daffodil_dec chain 33: length 1279, inversions 1279, marker after 1279 cycles, 0 mismatches
+    daffodil_dec chain 34: length 59, inversions 59, marker after 59 cycles, 0 mismatches
+    daffodil_dec chain 35: length 1279, inversions 1279, marker after 1279 cycles, 0 mismatches
+    SCAN FLUSH PASS daffodil_dec: 36 chains of 59 to 1279 flops, 1367 shift cycles
+
+The flat top (with the lane's final netlist) took 2.1 GB and 22 to 25
+minutes in two runs on one thread of a machine loaded with other work, against 1 to 1.5 minutes for a lane alone. Icarus spends
+the time in the lanes' logic, which toggles with every shift.
+
+Bad inputs
+~~~~~~~~~~
+
+Two copies of the routed lane netlist were made by hand and run with
+``make scan-flush-lane LANE_NETLIST=FILE SCAN_WORK=FOLDER``.
+
+==============================================  ===================================
+Bad input                                       Result
+==============================================  ===================================
+``SI`` of the 501st flop of chain 2 moved to a  FAIL in the trace, no simulation
+new, undriven net (one link cut)
+``SE`` of the 300th flop of chain 1 tied low    FAIL in the simulation
+==============================================  ===================================
+
+The cut link::
+
+    SCAN FLUSH FAIL dec_lane: chain 2: ends at net u_array.corner_row[8].corner[8].anti.u_compare.equal[11] after 500 flops
+    dec_lane: 3103 of 4137 scan flops on the 4 chains
+
+The flop with its scan enable tied low traces as a whole chain, but takes its
+functional input in every shift, so nothing of the pattern passes it::
+
+    SCAN FLUSH FAIL dec_lane: chain 1: scan_out[1] is x in shift cycle 1034, expected 0 (bit 0 shifted in)
+    dec_lane chain 1: length 1034, inversions 1034, marker after no cycles, 89 mismatches
+    SCAN FLUSH FAIL dec_lane: chain 1: the marker never arrived, the netlist gives 1034 flops
+
+Not checked
+-----------
+
+* The top was flushed at its clock-tree netlist, not its final one, which
+  does not exist yet. ``LANE_NETLIST`` and ``TOP_NETLIST`` point the target at
+  the final netlists (defaults build/dec_lane/a/final.v and
+  build/daffodil_dec/a/final.v, which the flow does not write yet).
+* The flush is a zero-delay simulation. Shift timing and hold on the chains
+  are judged by sign-off in mode ``shift``, not here. Capture is not
+  simulated, and no ATPG was run.
+* The four-state run misses an unknown value that the RTL's ``if`` and
+  ``case`` statements turn into a known one (the ``stream_start`` bad input
+  above). It uses one vector set, ``clean``, and resets only at the start;
+  resets in mid-traffic are covered by the bench, in two-state simulation.
+* The four-state run checks outputs after reset release, not in the cycles
+  from the fourth ``clk`` edge of a reset, where the specification also
+  states their values.
