@@ -337,6 +337,7 @@ module daffodil_tb;
     end
     mirror_compared = 0;
     words_total = 0;
+    records_accepted = 0;
     overrun_words = 0;
     hold_pending = 1'b0;
     logical_mismatch = 1'b0;
@@ -1159,6 +1160,16 @@ module daffodil_tb;
     end
   endtask
 
+  task automatic restart_core();
+    @(negedge clk);
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    @(negedge clk);
+    mode_after_reset = MODE_FREE;
+    release_core_reset();
+    #(300.0);
+  endtask
+
   task automatic mirror_traffic(int segments, int batches, int data_permille, int readout_permille, int erasure_permille,
                                 bit heavy);
     int epoch;
@@ -1167,13 +1178,7 @@ module daffodil_tb;
     logic [31:0] value;
 
     // equal state in every lane
-    @(negedge clk);
-    assert_core_reset();
-    #(CORE_RESET_NS);
-    @(negedge clk);
-    mode_after_reset = MODE_FREE;
-    release_core_reset();
-    #(300.0);
+    restart_core();
     epoch = core_epoch;
     mirror_on = 1'b1;
     mirror_phase_bits = '0;
@@ -1653,6 +1658,11 @@ module daffodil_tb;
     run_vectors("dense", 0);
     if (overrun_words == 0)
       fail("no word carried the overrun bit");
+
+    // the order vectors assume the reset weights and counters
+    restart_core();
+    load_vectors("order");
+    run_vectors("order", 0);
     mirror_traffic(3, 8, 80, 60, 30, 1'b1);
   endtask
 

@@ -253,6 +253,19 @@ def late(case):
             stamps[lane, index] = stamp
             case.record(time, lane, stamp, record)
 
+    # Every lane ends on a merged flag at once followed by the record that issues
+    # a step, and sends nothing after it. The step must still load and commit
+    # once both records are in the store.
+    for lane in range(LANES):
+        state = case.decoder.lanes[lane]
+        source = sources[lane]
+        while state.next_round != (state.next_base + window.rounds - 1) % 256:
+            case.record(case.now + 1, lane, *source.round())
+        case.record(case.now + 1, lane, (source.stamp - 1) % 32, late_record(1 << 13), "late merged")
+        steps = len(case.decoder.steps)
+        case.record(case.now + 1, lane, *source.round())
+        assert len(case.decoder.steps) == steps + 1
+
 
 def backpressure(case):
     window = case.window
@@ -466,6 +479,11 @@ CAP_WINDOWS = {
 def cap_records(case, lane, source):
     """Records whose first step decodes the stored cap window, given the lane's frame."""
     rows, w_space, w_time = CAP_WINDOWS[case.window.rounds]
+    return window_records(case, lane, source, rows), (w_time << 4) | w_space
+
+
+def window_records(case, lane, source, rows):
+    """Records whose first step decodes these window rows, given the lane's frame."""
     frame = case.decoder.lanes[lane].frame
     outcomes = (frame ^ (frame >> 1)) & model.MASK16
     records = []
@@ -476,7 +494,7 @@ def cap_records(case, lane, source):
         records.append(source.round(misreads=parity ^ outcomes, erasures=erasures, erased_flips=0,
                                     flagged=lowconf))
     source.noise = noise
-    return records, (w_time << 4) | w_space
+    return records
 
 
 def dense(case):
@@ -518,6 +536,137 @@ def dense(case):
     assert overruns.count(0) >= 2 and overruns.count(1) >= 1, overruns
 
 
+# Windows at the reset weights in which the choice of one node in the ROOT update
+# decides a committed mask: RIGHT and UP tied, or LEFT against a DOWN or UP label
+# that differs from it. They were found by decoding random windows with the model
+# and again with the choice at that node altered, and keeping those whose masks
+# differ. Rows are (events, erasures, low-confidence flags), row 0 first.
+ORDER_WINDOWS = {
+    8: [
+        # RIGHT and UP tied at (9, 0), LEFT against DOWN at (15, 3), LEFT against UP at (9, 2) to (9, 7)
+        [
+            (0x80D3, 0x08234, 0xEE17),
+            (0x8A24, 0x02880, 0x54DF),
+            (0xA207, 0x001A0, 0xC47F),
+            (0x8694, 0x1E001, 0xF99C),
+            (0x0A03, 0x04004, 0x125B),
+            (0x0285, 0x00145, 0x6A20),
+            (0x2200, 0x02A40, 0x1D93),
+            (0x3000, 0x05B10, 0xD308),
+        ],
+        # RIGHT and UP tied at (9, 1) and (9, 2), LEFT against DOWN at (15, 5)
+        [
+            (0x0F00, 0x00008, 0x8E03),
+            (0x8908, 0x00000, 0x2A02),
+            (0x3200, 0x02000, 0x0008),
+            (0x8400, 0x00000, 0x4041),
+            (0x1464, 0x01140, 0x8940),
+            (0xB408, 0x08000, 0x2001),
+            (0x06C5, 0x04000, 0xC8F0),
+            (0x1180, 0x00200, 0x1386),
+        ],
+        # RIGHT and UP tied at (9, 2) to (9, 4)
+        [
+            (0x5002, 0x09144, 0x8D16),
+            (0x0004, 0x0A9B5, 0x83A5),
+            (0x411C, 0x04C03, 0x1D9F),
+            (0x0900, 0x1C650, 0xFAF2),
+            (0x2212, 0x03820, 0x5CA7),
+            (0x0890, 0x1281C, 0xB7C0),
+            (0x0822, 0x04DAA, 0xBB79),
+            (0x0A08, 0x004E7, 0x7D9D),
+        ],
+        # LEFT against UP at (9, 0) to (9, 3)
+        [
+            (0x1902, 0x00001, 0x0020),
+            (0x0024, 0x00000, 0x0000),
+            (0xC021, 0x00000, 0x8010),
+            (0x0000, 0x00800, 0x0000),
+            (0x0004, 0x00000, 0x0000),
+            (0x0200, 0x00000, 0x0000),
+            (0x0020, 0x00000, 0x0800),
+            (0x8600, 0x00000, 0x0000),
+        ],
+        # LEFT against DOWN at (15, 2) to (15, 4)
+        [
+            (0x2A45, 0x00000, 0x77EE),
+            (0x8052, 0x08000, 0xF19B),
+            (0x90C8, 0x00800, 0xF7DA),
+            (0x8208, 0x08004, 0xFDDB),
+            (0xC722, 0x00000, 0xFBF9),
+            (0x0B52, 0x00004, 0xD7FA),
+            (0x2448, 0x00008, 0x08CF),
+            (0x00A9, 0x00000, 0x7D75),
+        ],
+        # LEFT against DOWN at (15, 1)
+        [
+            (0x0020, 0x00000, 0x8006),
+            (0x4000, 0x00042, 0xC008),
+            (0x0040, 0x02010, 0x0000),
+            (0x0000, 0x00410, 0x0018),
+            (0x0400, 0x00004, 0x5208),
+            (0x0000, 0x00840, 0x6426),
+            (0x0100, 0x00010, 0x4206),
+            (0x0080, 0x00240, 0x0210),
+        ],
+        # LEFT against DOWN at (15, 7)
+        [
+            (0x2110, 0x00008, 0x1DE1),
+            (0x4AC8, 0x00404, 0x1084),
+            (0x6008, 0x00000, 0x0206),
+            (0x855C, 0x00000, 0x2410),
+            (0x4280, 0x00002, 0xCC18),
+            (0xA222, 0x10000, 0x0809),
+            (0x8121, 0x00000, 0xAA89),
+            (0x7700, 0x00000, 0x8894),
+        ],
+        # LEFT against DOWN at (15, 6)
+        [
+            (0x8502, 0x00830, 0x0800),
+            (0xB8E2, 0x0200A, 0x2030),
+            (0x2024, 0x08080, 0x0802),
+            (0x689B, 0x00C24, 0x0808),
+            (0x1008, 0x02104, 0x0100),
+            (0xB839, 0x00000, 0x000A),
+            (0x20A9, 0x0C00A, 0x2000),
+            (0x0AB0, 0x0208A, 0x0906),
+        ],
+        # LEFT holding label 1 against the boundary above (9, 7)
+        [
+            (0x0400, 0x00376, 0x0880),
+            (0x0800, 0x00C50, 0x0108),
+            (0x0100, 0x00880, 0x0034),
+            (0x0000, 0x14244, 0x0200),
+            (0x0000, 0x01000, 0x0100),
+            (0x0000, 0x00400, 0x0300),
+            (0x0000, 0x00808, 0x4384),
+            (0x8000, 0x00000, 0x0300),
+        ],
+    ],
+}
+
+
+def order(case):
+    window = case.window
+    rng = case.rng
+    if window.rounds not in ORDER_WINDOWS:
+        raise MissingOrderWindows(window.rounds)
+    sources = [Qubit(rng, CLEAN, int(rng.integers(32))) for _ in range(LANES)]
+
+    # every lane decodes each window as the first step of a stream of its own
+    for number, rows in enumerate(ORDER_WINDOWS[window.rounds]):
+        queues = []
+        for lane in range(LANES):
+            if number > 0:
+                sources[lane].skip()
+            queues.append(window_records(case, lane, sources[lane], rows))
+        for index in range(window.rounds):
+            for lane in range(LANES):
+                expect = ("open" if number == 0 else "gap") if index == 0 else "next"
+                case.record(case.now + 2, lane, *queues[lane][index], expect)
+    assert not any(step.decode.overrun for step in case.decoder.steps)
+
+
 def boundary(case):
     window = case.window
     rng = case.rng
@@ -539,6 +688,10 @@ def boundary(case):
 
 
 class MissingCapWindow(Exception):
+    pass
+
+
+class MissingOrderWindows(Exception):
     pass
 
 
@@ -588,6 +741,7 @@ CASES = {
     "clean": (clean, 17),
     "dense": (dense, 18),
     "boundary": (boundary, 19),
+    "order": (order, 20),
 }
 
 
@@ -627,6 +781,11 @@ def main():
         except MissingCapWindow:
             print(f"{name}: no cap window is stored for W = {window}, so no file was written "
                   f"(find one with --search-cap)", file=sys.stderr)
+            status = 1
+            continue
+        except MissingOrderWindows:
+            print(f"{name}: no order windows are stored for W = {window}, so no file was written",
+                  file=sys.stderr)
             status = 1
             continue
         case.save(arguments.out)
