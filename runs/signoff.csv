@@ -1,0 +1,16 @@
+name,figure,value
+dec_lane-a,bench_latency_cycles,110
+dec_lane-a,bench_round_cycles,13.5
+dec_lane-a,bench_step_cycles,94
+dec_lane-a,cell_area_um2,5817.96
+dec_lane-a,core_area_um2,13155.1
+dec_lane-a,die_area_um2,13645.9
+dec_lane-a,excepted_endpoints,0
+dec_lane-a,exceptions,1
+dec_lane-a,hold_slack_ns,0.010789
+dec_lane-a,period_ns,1.04167
+dec_lane-a,power_mw,16.0789
+dec_lane-a,setup_slack_ns,0.181495
+dec_lane-a,synth_cells,44905
+dec_lane-a,timed_endpoints,16950
+dec_lane-a,wire_length_um,261620
