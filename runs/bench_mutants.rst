@@ -180,3 +180,161 @@ can be met the same way with windows for those nodes. Numbers 8 and 97 add
 SRAM reads at the ingress address while the store is idle, and number 1 holds
 the array clock off in the one cycle of a step start. Whether any output sees
 these was not worked out. They have no better test yet.
+
+Better tests for the lane draw (lane-function-a-1, lane-function-a-2)
+---------------------------------------------------------------------
+
+The lane draw was first rerun with the bench as it stood, ``order`` and the
+new ending of ``late`` included (lane-function-a-1). The same seven survived::
+
+    signoff run signoff/dec_lane.toml -j 3 --only lock,design,bench,mutants --out build/signoff/mut-lane
+
+    OPEN  mutants      1 of 2 items passed, 461 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The vectors of the next step were written while the last mutants of that run
+were still being simulated, since the bench reads them at run time. The seven
+survivors are the same as in lane-a-route-1, so the figure stands for the old
+vectors.
+
+Numbers 3, 16, 17 and 25 change the ROOT choice of one node, and the bench now
+catches all four. Numbers 1, 8 and 97 change no output, as argued below, and
+stay as survivors.
+
+Number 3 is the level-1 greater bit over bits 3 and 2 in the DOWN against UP
+compare of node (13, 1). The tool names it by greater[2], the level-3 alias of
+the same net. Stuck at 0, the compare finds DOWN no greater than UP when the
+two labels agree in bits 7 to 4 and DOWN is higher in bits 3 and 2, so the node
+takes the higher DOWN label.
+
+Number 16 holds the level-0 equal bit 4 of the LEFT against RIGHT compare of
+node (3, 7) at 1. When the two labels agree in bits 7 to 5 and differ in bit 4,
+the low four bits decide instead, so the node can take the higher label.
+
+Number 17 is named by the label of node (1, 5) as input ``b`` of corner (1, 5),
+but the cell it changes is the ``a & ~b`` of corner (2, 6), where the same net
+is input ``a``. With bit 4 inverted there, a label of node (1, 5) that is
+above the label of node (2, 6), with bits 7 to 5 equal and bit 4 deciding, is
+found no greater. This compare orders LEFT against UP at node (2, 5) and
+DOWN against RIGHT at node (1, 6).
+
+Number 25 inverts ``time_valid`` where it enters ``take_space`` at node
+(12, 0), which has no DOWN edge. With its UP edge grown the node always takes
+a grown space neighbour before UP. With it not grown, the node takes a space
+neighbour only when that neighbour's label is below the UP label, so it can
+stay out of its cluster for good.
+
+The windows were found as before, by decoding random windows with the model
+and again with the node's ROOT choice computed bit by bit as the RTL computes
+it, with the mutant's change, and keeping those whose committed masks differ.
+The unaltered bit-level choice was checked against the model on every window
+tried. Random windows gave a window for numbers 3 and 25 within a few hundred
+tries, but none for 16 and 17 in several thousand, because the two labels must
+agree in their top three bits at the moment of the choice. An annealed search
+that scores a window by how often the altered compare gives another answer
+found one for each within a few minutes. The search is not kept in the
+repository. The four windows are added to ``ORDER_WINDOWS``, so the ``order``
+vectors decode 13 windows in every lane instead of 9 (834 items instead of
+578). The number of runs is unchanged.
+
+Each new window was first run in ``dense`` on hand-made copies of the RTL
+outside the repository, with the survivor's change made in the one node or
+corner in every lane, and once on an expected word spoiled by hand:
+
+==============================  ==========  ==========================================================
+Change                          Run         First failure
+==============================  ==========  ==========================================================
+number 3                        ``dense``   lane 0 word 37: got 0000004d (mask 00000), expected
+                                            0020004d (mask 02000)
+number 16                       ``dense``   lane 0 word 48: got 02202262 (mask 02022), expected
+                                            02242262 (mask 02422)
+number 17                       ``dense``   lane 0 word 50: got 00000069 (mask 00000), expected
+                                            0001c069 (mask 001c0)
+number 25                       ``dense``   lane 0 word 41: got 00100056 (mask 01000), expected
+                                            00000056 (mask 00000)
+mask bit 10 of lane 5 word 48   ``dense``   lane 5 word 48: got 52242269 (mask 02422), expected
+in order.exp.hex                            52202269 (mask 02022)
+==============================  ==========  ==========================================================
+
+The unchanged RTL passed ``dense`` in the same build, in 46 us of simulated
+time against 44 us before. The lane draw then caught all four, each in
+``dense`` (lane-function-a-2)::
+
+    signoff run signoff/dec_lane.toml -j 3 --only lock,design,bench,mutants --out build/signoff/mut-lane2
+
+    PASS  bench        15 of 15 items passed, 175 s
+    FAIL  mutants      2 of 3 items passed, 330 s
+            fail pending/*: nothing fails under the pending row dec_lane:mutants: remove the row
+
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The one failing item is the pending row of the lane's mutants, which is now
+met and must be removed from signoff/pending.
+
+Survivors that change no output
+-------------------------------
+
+Number 1 holds the array clock off in the step start cycle, so the node array
+takes its first edge of a step one cycle later. That edge changes nothing that
+is used. The array clock last ran in the PEEL cycle of the step before, whose
+edge loaded every per-row command register with zero (the next phase is COMMIT)
+and cleared the node change flags. In the step start cycle the commands are
+still zero and ``ld_shift`` is low, so every node, edge and peel register keeps
+or reloads the value it holds. Only ``row_change`` differs: after a step forced
+to PEEL at its cap it still holds the change flags of the last update, and
+keeps them one cycle longer. The controller reads it only to end a ROOT, UP,
+DOWN or GROW phase at update 3, from cycle 13 of the step on, while the
+loader's shifts end in cycle 8. After reset the array takes no clock until the
+first step, so its first edge acts on the same unreset state either way, and
+the loader's shifts and INIT overwrite all of it before it is used.
+
+Number 8 enables the SRAM of the head record's bank in every cycle, and
+number 97 enables the even SRAM in every cycle. Neither changes a write. The
+extra accesses are reads at the head record's address, or at the loader's
+address while the loader reads that bank. The loader uses its read data
+registers only in the shifts of its own reads, two cycles after each read, and
+in a first step the one read that it skips feeds only the reference row,
+which then comes from the frame. A late flag merge reads in one cycle and
+writes back two cycles later. The extra read between them is of the same
+address with no write in between, and the loader cannot read in that cycle,
+because a step start blocks the merge's own read and the loader's first read
+comes two cycles after the start. These are the reads that no output uses,
+which the tool sets aside by rule, but its analysis did not finish on the
+lane.
+
+The top's draw and coverage were rerun with the new vectors (function-a-5)::
+
+    signoff run signoff/daffodil_dec.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/mut-top2
+
+    PASS  bench        16 of 16 items passed, 396 s
+    PASS  coverage     3 of 3 items passed, 678 s
+    PASS  mutants      2 of 2 items passed, 1385 s
+    all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 2 set aside)
+
+Coverage is 703 of 705 lines and 309 of 313 branches (99.7% and 98.7%), the
+same places uncovered as in the top's last coverage run before these vectors. The bench figures are unchanged (``round_cycles`` 13.5,
+``step_cycles`` 94, ``latency_cycles`` 110).
+
+The bench's simulated time rose from 277 us to 279 us over the twelve runs
+(``dense`` from 44 us to 46 us). Bench simulation, the tool's sum of CPU time
+over the runs, moved with the machine's load more than with the vectors: the
+same old bench gave 7.8 s in function-a-4 and 10.0 s in lane-function-a-1.
+
+==================  ===================  ===================  ============  ============
+Item                lane-function-a-1    lane-function-a-2    function-a-4  function-a-5
+==================  ===================  ===================  ============  ============
+draw                lane                 lane                 top           top
+mutants, all        24 of 30             28 of 30             30 of 30      30 of 30
+mutants, control    19 of 20             19 of 20             20 of 20      20 of 20
+survivors           1, 3, 8, 16, 17,     1, 8, 97             none          none
+                    25, 97
+coverage            not run              not run              not run       99.7%, 98.7%
+bench simulation    10.0 s               8.1 s                7.8 s         9.7 s
+mutants run time    461 s, 3 cores       330 s, 3 cores       1,519 s,      1,385 s,
+                                                              2 cores       3 cores
+==================  ===================  ===================  ============  ============
+
+Numbers 1, 8 and 97 remain as survivors of the lane draw, with the reasons
+above. No gate-level simulation was run with the new vectors.

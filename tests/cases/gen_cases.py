@@ -537,10 +537,13 @@ def dense(case):
 
 
 # Windows at the reset weights in which the choice of one node in the ROOT update
-# decides a committed mask: RIGHT and UP tied, or LEFT against a DOWN or UP label
-# that differs from it. They were found by decoding random windows with the model
-# and again with the choice at that node altered, and keeping those whose masks
-# differ. Rows are (events, erasures, low-confidence flags), row 0 first.
+# decides a committed mask: RIGHT and UP tied, LEFT against a DOWN or UP label
+# that differs from it, two labels that first differ in one given bit, or an UP
+# label below the space winner. They were found by decoding random windows with
+# the model and again with the choice at that node altered, and keeping those
+# whose masks differ. The two windows for bit 4 came from an annealed search that
+# favours windows in which the altered choice is met. Rows are (events, erasures,
+# low-confidence flags), row 0 first.
 ORDER_WINDOWS = {
     8: [
         # RIGHT and UP tied at (9, 0), LEFT against DOWN at (15, 3), LEFT against UP at (9, 2) to (9, 7)
@@ -641,6 +644,50 @@ ORDER_WINDOWS = {
             (0x0000, 0x00400, 0x0300),
             (0x0000, 0x00808, 0x4384),
             (0x8000, 0x00000, 0x0300),
+        ],
+        # DOWN above UP at (13, 1), decided by bits 3 and 2
+        [
+            (0x1000, 0x000A6, 0xC004),
+            (0x2100, 0x03C00, 0x0000),
+            (0x0204, 0x00021, 0x4041),
+            (0x2232, 0x02280, 0x0080),
+            (0x1004, 0x00800, 0x0069),
+            (0x0000, 0x02190, 0x0810),
+            (0x9000, 0x00100, 0x2209),
+            (0x2048, 0x00210, 0x0008),
+        ],
+        # UP lower than the space winner at (12, 0), grown or not
+        [
+            (0x1000, 0x00000, 0x7EA2),
+            (0x8000, 0x00003, 0xD7DF),
+            (0x4040, 0x00000, 0xEA5F),
+            (0x0008, 0x00000, 0xA7D2),
+            (0x2001, 0x00010, 0xB9DF),
+            (0x0084, 0x00000, 0x5642),
+            (0x0002, 0x00800, 0xDB70),
+            (0x0000, 0x00000, 0x33D7),
+        ],
+        # LEFT and RIGHT at (3, 7) first differing in bit 4
+        [
+            (0x1616, 0x17A11, 0xC39F),
+            (0x2131, 0x102CA, 0x7505),
+            (0xC3A1, 0x10151, 0x0401),
+            (0x3633, 0x1602B, 0x04A8),
+            (0xA6D7, 0x1A111, 0x1088),
+            (0xC340, 0x129D8, 0x60C9),
+            (0x4024, 0x1288A, 0xEB54),
+            (0xAC2A, 0x1313A, 0x4023),
+        ],
+        # LEFT above UP at (2, 5) and DOWN above RIGHT at (1, 6), first differing in bit 4
+        [
+            (0x6020, 0x12C90, 0x4140),
+            (0x0504, 0x15980, 0xD6E8),
+            (0x0260, 0x02412, 0xCDA4),
+            (0x8109, 0x02005, 0xB0F2),
+            (0x3430, 0x14002, 0x719F),
+            (0x9004, 0x04460, 0x0B24),
+            (0x5DA2, 0x04708, 0x6908),
+            (0x80C8, 0x14120, 0x5623),
         ],
     ],
 }
