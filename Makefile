@@ -20,10 +20,10 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 function-top:
-	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top
+	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
 
 function-lane:
-	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,coverage --out $(BUILD)/signoff/ci-lane
 
 early-lane: lane-place
 	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_WORK)/placed.odb --out $(BUILD)/signoff/early-lane
