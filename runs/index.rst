@@ -17,8 +17,20 @@ lane-a-place-w8            8       placement  +108        0        -       -    
 lane-a-place-w8-2          8       placement  +61         0        -       -         -    6,610        lane_placement_w8.rst
 lane-a-route-1             8       routed     +79         0        +10.8   0         0    5,818        lane_route_a.rst
 function-a-1               8       RTL        -           -        -       -         -    -            bench_mutants.rst
+function-a-4               8       RTL        -           -        -       -         -    -            bench_mutants.rst
+lane-function-a-2          8       RTL        -           -        -       -         -    -            bench_mutants.rst
+coverage-1                 8       RTL        -           -        -       -         -    -            coverage.rst
+lane-a-route-2             8       sign-off   +79         0        +10.8   0         0    5,818        lane_route_a.rst
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
+top-a-route-dev            8       GDS        -12 (A)     -12      -2.6    0         -    2,961        top_route_a.rst
+top-a-route-1              8       global     -16 (A)     -16      +10.0   0         -    2,933        top_route_a.rst
+                                   route
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
 sign-off's extracted timing. DRC counts the violations that sign-off judges.
+The rows top-a-route-dev and top-a-route-1 are timed at the revision A period
+by the flow, the first on its own extraction against provisional lane views
+and the second at global route against the lane's views, so their figures
+are estimates. The first one's router ended with no markers, and sign-off has
+run DRC on neither.

@@ -37,7 +37,7 @@ Results
 -------
 
 ======================  ===============  ==========================
-Item                    Placement         Routed (sign-off)
+Item                    Clock tree        Routed (sign-off)
 ======================  ===============  ==========================
 Setup, SS, 1.0417 ns    not timed         +181 ps
 Setup, SS, 1.0 ns       +158 ps (ideal)   +79 ps (propagated)
@@ -47,7 +47,7 @@ Router violations       not reached       0
 DRC (deck, 36 windows)  not reached       0 judged, 11,200 stock markers
 IR drop                 not reached       0.96% VDD, 0.95% VSS (at most 1%)
 Power, workload, TT     not reached       16.1 mW (14.1 mW in the SRAMs)
-Cell area               5,818 um2         utilization 50.8%
+Cell area               not measured      5,818 um2, utilization 50.8%
 SLVT cells              20.3%             20.3% (at most 25% at A)
 ======================  ===============  ==========================
 
@@ -80,3 +80,13 @@ remaining items were:
 The deck ran on 36 of the die's 144 windows, as the tool draws them. The
 SRAMs have no layout and are taken as their LEF pins in DRC and LVS, and
 their timing is a typical view with a 10% derate.
+
+Second whole run (lane-a-route-2)
+---------------------------------
+
+The same routed lane was judged again with ``--record`` after the bench
+gained the ``order`` vectors, which wrote the lane's row of
+runs/signoff.csv. Coverage passed (99.4% of lines and branches) and the
+mutants reached 28 of 30 (93%, at least 85), so every check passed but
+``record`` and ``mutants``, which failed only on their pending rows. Those
+rows were then removed. The run's figures equal those above.
