@@ -98,6 +98,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports scan_out[34]]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$clk_outside -max $clk_half $test_inputs
   set_input_delay {*}$clk_outside -min 0 $test_inputs
+  # both change only at the pace of the 10 ns shift clock and are held in func, so their fan-out
+  # trees are bounded by the shift period instead of the func clock
+  set_max_delay 10000.0 -from $test_inputs
 }
 
 # asynchronous resets and crossings

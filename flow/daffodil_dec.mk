@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 TOP_REV ?= $(or $(REV),a)
-TOP_CORES ?= 3
+TOP_CORES ?= 4
 
 TOP_WORK = $(BUILD)/daffodil_dec/$(TOP_REV)
 TOP_RESULTS = $(TOP_WORK)/orfs/results/asap7/daffodil_dec/base
@@ -10,7 +10,9 @@ TOP_LANE_VIEWS ?= $(BUILD)/dec_lane/$(TOP_REV)
 # the platform resets DONT_USE_CELLS, so the scan-less DFFHQx4 is barred here on the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stages are not safe under a parallel make, so it runs
+# serially even inside 'make -j'.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/daffodil_dec/config.mk \
   WORK_HOME=$(TOP_WORK)/orfs \
   REVISION=$(TOP_REV) \
@@ -19,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-lane-views-dev
 
 $(TOP_WORK)/dec_lane_stub.v: rtl/dec_pkg.sv rtl/dec_lane.sv
 	mkdir -p $(dir $@)
@@ -35,3 +37,44 @@ top-floorplan: top-synth
 	$(TOP_ORFS) $(TOP_RESULTS)/1_synth.odb
 	$(TOP_ORFS) do-floorplan
 	cp -p $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+
+# each later stage starts from the database that the stage before saved, and runs again when that
+# database or the stage's own hooks change; a change of config.mk alone restarts nothing
+TOP_SDC = constraints/daffodil_dec.sdc
+TOP_CLOCK_HOOKS = $(addprefix flow/daffodil_dec/,clock_setup.tcl clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
+
+$(TOP_WORK)/placed.odb: $(TOP_WORK)/floorplan.odb $(TOP_SDC) flow/daffodil_dec/scan_chains.tcl
+	$(TOP_ORFS) do-place
+	cp -p $(TOP_RESULTS)/3_place.odb $@
+
+$(TOP_WORK)/cts.odb: $(TOP_WORK)/placed.odb $(TOP_CLOCK_HOOKS)
+	$(TOP_ORFS) do-cts
+	cp -p $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_WORK)/routed.odb: $(TOP_WORK)/cts.odb
+	$(TOP_ORFS) do-route
+	cp -p $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_WORK)/final.odb: $(TOP_WORK)/routed.odb flow/daffodil_dec/final_rc.tcl
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp -p $(TOP_RESULTS)/6_final.odb $@
+
+top-place: $(TOP_WORK)/placed.odb
+top-cts: $(TOP_WORK)/cts.odb
+top-route: $(TOP_WORK)/routed.odb
+top-final: $(TOP_WORK)/final.odb
+
+# provisional lane views from a placed lane, while its final views are still being made
+# an unbuilt tree is given the lane's insertion budget at each corner
+TOP_DEV_VIEWS = $(BUILD)/daffodil_dec/lane_views_dev
+TOP_DEV_LANE_DB ?= $(BUILD)/dec_lane/$(TOP_REV)/placed.odb
+top-lane-views-dev:
+	mkdir -p $(TOP_DEV_VIEWS)
+	for view in slow:300 fast:150; do \
+	  LANE_VIEW_CORNER=$${view%:*} LANE_VIEW_LATENCY=$${view#*:} LANE_VIEW_DIR=$(TOP_DEV_VIEWS) \
+	  LANE_VIEW_DB=$(TOP_DEV_LANE_DB) LANE_VIEW_SDC=constraints/dec_lane.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) flow/daffodil_dec/lane_views.tcl || exit 1; \
+	done

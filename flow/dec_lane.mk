@@ -21,7 +21,9 @@ LANE_FLOORPLAN_INPUTS = $(addprefix flow/dec_lane/,floorplan.tcl macros.tcl pdn.
 LANE_PLACE_INPUTS = $(addprefix flow/dec_lane/,pins.tcl scan_chains.tcl connect_supplies.tcl) flow/common/scan_stitch.tcl
 LANE_CTS_INPUTS = $(addprefix flow/dec_lane/,config_route.mk cts_pre.tcl cts_post.tcl)
 
-LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stock flow's stages are not safe under a parallel make, so it runs
+# serially even inside 'make -j'.
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
 	NUM_CORES=$(LANE_CORES) REVISION=$(LANE_REV) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"

@@ -40,3 +40,435 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and the chains stitched after global placement"
+
+# clock-domain crossings between apb_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge", "u_core_regs.core_active"]
+reason = "the four-phase register handshake and the core's run state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_wdata", "u_apb_regs.request_write", "u_apb_regs.request_address"]
+reason = "held from before the request rises until the acknowledge returns, and sampled by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.acknowledge_rdata"]
+reason = "held from the acknowledge until the request falls, and taken by the APB side only on the synchronized acknowledge"
+
+# chip bump array over the die (doc/plan.rst, Power grid), written by flow/daffodil_dec/bumps.tcl
+[power]
+sources.VDD = [
+  ["M9", 10.656, 15.600],
+  ["M9", 10.656, 21.600],
+  ["M9", 10.656, 27.600],
+  ["M9", 10.656, 58.800],
+  ["M9", 10.656, 64.800],
+  ["M9", 10.656, 70.800],
+  ["M9", 10.656, 102.000],
+  ["M9", 10.656, 108.000],
+  ["M9", 10.656, 114.000],
+  ["M9", 10.656, 145.200],
+  ["M9", 10.656, 151.200],
+  ["M9", 10.656, 157.200],
+  ["M9", 10.656, 188.400],
+  ["M9", 10.656, 194.400],
+  ["M9", 10.656, 200.400],
+  ["M9", 10.656, 231.600],
+  ["M9", 10.656, 237.600],
+  ["M9", 10.656, 243.600],
+  ["M9", 53.856, 15.600],
+  ["M9", 53.856, 21.600],
+  ["M9", 53.856, 27.600],
+  ["M9", 53.856, 58.800],
+  ["M9", 53.856, 64.800],
+  ["M9", 53.856, 70.800],
+  ["M9", 53.856, 102.000],
+  ["M9", 53.856, 108.000],
+  ["M9", 53.856, 114.000],
+  ["M9", 53.856, 145.200],
+  ["M9", 53.856, 151.200],
+  ["M9", 53.856, 157.200],
+  ["M9", 53.856, 188.400],
+  ["M9", 53.856, 194.400],
+  ["M9", 53.856, 200.400],
+  ["M9", 53.856, 231.600],
+  ["M9", 53.856, 237.600],
+  ["M9", 53.856, 243.600],
+  ["M9", 97.056, 15.600],
+  ["M9", 97.056, 21.600],
+  ["M9", 97.056, 27.600],
+  ["M9", 97.056, 58.800],
+  ["M9", 97.056, 64.800],
+  ["M9", 97.056, 70.800],
+  ["M9", 97.056, 102.000],
+  ["M9", 97.056, 108.000],
+  ["M9", 97.056, 114.000],
+  ["M9", 97.056, 145.200],
+  ["M9", 97.056, 151.200],
+  ["M9", 97.056, 157.200],
+  ["M9", 97.056, 188.400],
+  ["M9", 97.056, 194.400],
+  ["M9", 97.056, 200.400],
+  ["M9", 97.056, 231.600],
+  ["M9", 97.056, 237.600],
+  ["M9", 97.056, 243.600],
+  ["M9", 140.256, 15.600],
+  ["M9", 140.256, 21.600],
+  ["M9", 140.256, 27.600],
+  ["M9", 140.256, 58.800],
+  ["M9", 140.256, 64.800],
+  ["M9", 140.256, 70.800],
+  ["M9", 140.256, 102.000],
+  ["M9", 140.256, 108.000],
+  ["M9", 140.256, 114.000],
+  ["M9", 140.256, 145.200],
+  ["M9", 140.256, 151.200],
+  ["M9", 140.256, 157.200],
+  ["M9", 140.256, 188.400],
+  ["M9", 140.256, 194.400],
+  ["M9", 140.256, 200.400],
+  ["M9", 140.256, 231.600],
+  ["M9", 140.256, 237.600],
+  ["M9", 140.256, 243.600],
+  ["M9", 183.456, 15.600],
+  ["M9", 183.456, 21.600],
+  ["M9", 183.456, 27.600],
+  ["M9", 183.456, 58.800],
+  ["M9", 183.456, 64.800],
+  ["M9", 183.456, 70.800],
+  ["M9", 183.456, 102.000],
+  ["M9", 183.456, 108.000],
+  ["M9", 183.456, 114.000],
+  ["M9", 183.456, 145.200],
+  ["M9", 183.456, 151.200],
+  ["M9", 183.456, 157.200],
+  ["M9", 183.456, 188.400],
+  ["M9", 183.456, 194.400],
+  ["M9", 183.456, 200.400],
+  ["M9", 183.456, 231.600],
+  ["M9", 183.456, 237.600],
+  ["M9", 183.456, 243.600],
+  ["M9", 226.656, 15.600],
+  ["M9", 226.656, 21.600],
+  ["M9", 226.656, 27.600],
+  ["M9", 226.656, 58.800],
+  ["M9", 226.656, 64.800],
+  ["M9", 226.656, 70.800],
+  ["M9", 226.656, 102.000],
+  ["M9", 226.656, 108.000],
+  ["M9", 226.656, 114.000],
+  ["M9", 226.656, 145.200],
+  ["M9", 226.656, 151.200],
+  ["M9", 226.656, 157.200],
+  ["M9", 226.656, 188.400],
+  ["M9", 226.656, 194.400],
+  ["M9", 226.656, 200.400],
+  ["M9", 226.656, 231.600],
+  ["M9", 226.656, 237.600],
+  ["M9", 226.656, 243.600],
+  ["M9", 269.856, 15.600],
+  ["M9", 269.856, 21.600],
+  ["M9", 269.856, 27.600],
+  ["M9", 269.856, 58.800],
+  ["M9", 269.856, 64.800],
+  ["M9", 269.856, 70.800],
+  ["M9", 269.856, 102.000],
+  ["M9", 269.856, 108.000],
+  ["M9", 269.856, 114.000],
+  ["M9", 269.856, 145.200],
+  ["M9", 269.856, 151.200],
+  ["M9", 269.856, 157.200],
+  ["M9", 269.856, 188.400],
+  ["M9", 269.856, 194.400],
+  ["M9", 269.856, 200.400],
+  ["M9", 269.856, 231.600],
+  ["M9", 269.856, 237.600],
+  ["M9", 269.856, 243.600],
+  ["M9", 313.056, 15.600],
+  ["M9", 313.056, 21.600],
+  ["M9", 313.056, 27.600],
+  ["M9", 313.056, 58.800],
+  ["M9", 313.056, 64.800],
+  ["M9", 313.056, 70.800],
+  ["M9", 313.056, 102.000],
+  ["M9", 313.056, 108.000],
+  ["M9", 313.056, 114.000],
+  ["M9", 313.056, 145.200],
+  ["M9", 313.056, 151.200],
+  ["M9", 313.056, 157.200],
+  ["M9", 313.056, 188.400],
+  ["M9", 313.056, 194.400],
+  ["M9", 313.056, 200.400],
+  ["M9", 313.056, 231.600],
+  ["M9", 313.056, 237.600],
+  ["M9", 313.056, 243.600],
+  ["M9", 356.256, 15.600],
+  ["M9", 356.256, 21.600],
+  ["M9", 356.256, 27.600],
+  ["M9", 356.256, 58.800],
+  ["M9", 356.256, 64.800],
+  ["M9", 356.256, 70.800],
+  ["M9", 356.256, 102.000],
+  ["M9", 356.256, 108.000],
+  ["M9", 356.256, 114.000],
+  ["M9", 356.256, 145.200],
+  ["M9", 356.256, 151.200],
+  ["M9", 356.256, 157.200],
+  ["M9", 356.256, 188.400],
+  ["M9", 356.256, 194.400],
+  ["M9", 356.256, 200.400],
+  ["M9", 356.256, 231.600],
+  ["M9", 356.256, 237.600],
+  ["M9", 356.256, 243.600],
+  ["M9", 399.456, 15.600],
+  ["M9", 399.456, 21.600],
+  ["M9", 399.456, 27.600],
+  ["M9", 399.456, 58.800],
+  ["M9", 399.456, 64.800],
+  ["M9", 399.456, 70.800],
+  ["M9", 399.456, 102.000],
+  ["M9", 399.456, 108.000],
+  ["M9", 399.456, 114.000],
+  ["M9", 399.456, 145.200],
+  ["M9", 399.456, 151.200],
+  ["M9", 399.456, 157.200],
+  ["M9", 399.456, 188.400],
+  ["M9", 399.456, 194.400],
+  ["M9", 399.456, 200.400],
+  ["M9", 399.456, 231.600],
+  ["M9", 399.456, 237.600],
+  ["M9", 399.456, 243.600],
+  ["M9", 442.656, 15.600],
+  ["M9", 442.656, 21.600],
+  ["M9", 442.656, 27.600],
+  ["M9", 442.656, 58.800],
+  ["M9", 442.656, 64.800],
+  ["M9", 442.656, 70.800],
+  ["M9", 442.656, 102.000],
+  ["M9", 442.656, 108.000],
+  ["M9", 442.656, 114.000],
+  ["M9", 442.656, 145.200],
+  ["M9", 442.656, 151.200],
+  ["M9", 442.656, 157.200],
+  ["M9", 442.656, 188.400],
+  ["M9", 442.656, 194.400],
+  ["M9", 442.656, 200.400],
+  ["M9", 442.656, 231.600],
+  ["M9", 442.656, 237.600],
+  ["M9", 442.656, 243.600],
+  ["M9", 485.856, 15.600],
+  ["M9", 485.856, 21.600],
+  ["M9", 485.856, 27.600],
+  ["M9", 485.856, 58.800],
+  ["M9", 485.856, 64.800],
+  ["M9", 485.856, 70.800],
+  ["M9", 485.856, 102.000],
+  ["M9", 485.856, 108.000],
+  ["M9", 485.856, 114.000],
+  ["M9", 485.856, 145.200],
+  ["M9", 485.856, 151.200],
+  ["M9", 485.856, 157.200],
+  ["M9", 485.856, 188.400],
+  ["M9", 485.856, 194.400],
+  ["M9", 485.856, 200.400],
+  ["M9", 485.856, 231.600],
+  ["M9", 485.856, 237.600],
+  ["M9", 485.856, 243.600],
+]
+sources.VSS = [
+  ["M9", 29.056, 37.200],
+  ["M9", 29.056, 43.200],
+  ["M9", 29.056, 49.200],
+  ["M9", 29.056, 80.400],
+  ["M9", 29.056, 86.400],
+  ["M9", 29.056, 92.400],
+  ["M9", 29.056, 123.600],
+  ["M9", 29.056, 129.600],
+  ["M9", 29.056, 135.600],
+  ["M9", 29.056, 166.800],
+  ["M9", 29.056, 172.800],
+  ["M9", 29.056, 178.800],
+  ["M9", 29.056, 210.000],
+  ["M9", 29.056, 216.000],
+  ["M9", 29.056, 222.000],
+  ["M9", 29.056, 253.200],
+  ["M9", 29.056, 259.200],
+  ["M9", 72.256, 37.200],
+  ["M9", 72.256, 43.200],
+  ["M9", 72.256, 49.200],
+  ["M9", 72.256, 80.400],
+  ["M9", 72.256, 86.400],
+  ["M9", 72.256, 92.400],
+  ["M9", 72.256, 123.600],
+  ["M9", 72.256, 129.600],
+  ["M9", 72.256, 135.600],
+  ["M9", 72.256, 166.800],
+  ["M9", 72.256, 172.800],
+  ["M9", 72.256, 178.800],
+  ["M9", 72.256, 210.000],
+  ["M9", 72.256, 216.000],
+  ["M9", 72.256, 222.000],
+  ["M9", 72.256, 253.200],
+  ["M9", 72.256, 259.200],
+  ["M9", 115.456, 37.200],
+  ["M9", 115.456, 43.200],
+  ["M9", 115.456, 49.200],
+  ["M9", 115.456, 80.400],
+  ["M9", 115.456, 86.400],
+  ["M9", 115.456, 92.400],
+  ["M9", 115.456, 123.600],
+  ["M9", 115.456, 129.600],
+  ["M9", 115.456, 135.600],
+  ["M9", 115.456, 166.800],
+  ["M9", 115.456, 172.800],
+  ["M9", 115.456, 178.800],
+  ["M9", 115.456, 210.000],
+  ["M9", 115.456, 216.000],
+  ["M9", 115.456, 222.000],
+  ["M9", 115.456, 253.200],
+  ["M9", 115.456, 259.200],
+  ["M9", 158.656, 37.200],
+  ["M9", 158.656, 43.200],
+  ["M9", 158.656, 49.200],
+  ["M9", 158.656, 80.400],
+  ["M9", 158.656, 86.400],
+  ["M9", 158.656, 92.400],
+  ["M9", 158.656, 123.600],
+  ["M9", 158.656, 129.600],
+  ["M9", 158.656, 135.600],
+  ["M9", 158.656, 166.800],
+  ["M9", 158.656, 172.800],
+  ["M9", 158.656, 178.800],
+  ["M9", 158.656, 210.000],
+  ["M9", 158.656, 216.000],
+  ["M9", 158.656, 222.000],
+  ["M9", 158.656, 253.200],
+  ["M9", 158.656, 259.200],
+  ["M9", 201.856, 37.200],
+  ["M9", 201.856, 43.200],
+  ["M9", 201.856, 49.200],
+  ["M9", 201.856, 80.400],
+  ["M9", 201.856, 86.400],
+  ["M9", 201.856, 92.400],
+  ["M9", 201.856, 123.600],
+  ["M9", 201.856, 129.600],
+  ["M9", 201.856, 135.600],
+  ["M9", 201.856, 166.800],
+  ["M9", 201.856, 172.800],
+  ["M9", 201.856, 178.800],
+  ["M9", 201.856, 210.000],
+  ["M9", 201.856, 216.000],
+  ["M9", 201.856, 222.000],
+  ["M9", 201.856, 253.200],
+  ["M9", 201.856, 259.200],
+  ["M9", 245.056, 37.200],
+  ["M9", 245.056, 43.200],
+  ["M9", 245.056, 49.200],
+  ["M9", 245.056, 80.400],
+  ["M9", 245.056, 86.400],
+  ["M9", 245.056, 92.400],
+  ["M9", 245.056, 123.600],
+  ["M9", 245.056, 129.600],
+  ["M9", 245.056, 135.600],
+  ["M9", 245.056, 166.800],
+  ["M9", 245.056, 172.800],
+  ["M9", 245.056, 178.800],
+  ["M9", 245.056, 210.000],
+  ["M9", 245.056, 216.000],
+  ["M9", 245.056, 222.000],
+  ["M9", 245.056, 253.200],
+  ["M9", 245.056, 259.200],
+  ["M9", 288.256, 37.200],
+  ["M9", 288.256, 43.200],
+  ["M9", 288.256, 49.200],
+  ["M9", 288.256, 80.400],
+  ["M9", 288.256, 86.400],
+  ["M9", 288.256, 92.400],
+  ["M9", 288.256, 123.600],
+  ["M9", 288.256, 129.600],
+  ["M9", 288.256, 135.600],
+  ["M9", 288.256, 166.800],
+  ["M9", 288.256, 172.800],
+  ["M9", 288.256, 178.800],
+  ["M9", 288.256, 210.000],
+  ["M9", 288.256, 216.000],
+  ["M9", 288.256, 222.000],
+  ["M9", 288.256, 253.200],
+  ["M9", 288.256, 259.200],
+  ["M9", 331.456, 37.200],
+  ["M9", 331.456, 43.200],
+  ["M9", 331.456, 49.200],
+  ["M9", 331.456, 80.400],
+  ["M9", 331.456, 86.400],
+  ["M9", 331.456, 92.400],
+  ["M9", 331.456, 123.600],
+  ["M9", 331.456, 129.600],
+  ["M9", 331.456, 135.600],
+  ["M9", 331.456, 166.800],
+  ["M9", 331.456, 172.800],
+  ["M9", 331.456, 178.800],
+  ["M9", 331.456, 210.000],
+  ["M9", 331.456, 216.000],
+  ["M9", 331.456, 222.000],
+  ["M9", 331.456, 253.200],
+  ["M9", 331.456, 259.200],
+  ["M9", 374.656, 37.200],
+  ["M9", 374.656, 43.200],
+  ["M9", 374.656, 49.200],
+  ["M9", 374.656, 80.400],
+  ["M9", 374.656, 86.400],
+  ["M9", 374.656, 92.400],
+  ["M9", 374.656, 123.600],
+  ["M9", 374.656, 129.600],
+  ["M9", 374.656, 135.600],
+  ["M9", 374.656, 166.800],
+  ["M9", 374.656, 172.800],
+  ["M9", 374.656, 178.800],
+  ["M9", 374.656, 210.000],
+  ["M9", 374.656, 216.000],
+  ["M9", 374.656, 222.000],
+  ["M9", 374.656, 253.200],
+  ["M9", 374.656, 259.200],
+  ["M9", 417.856, 37.200],
+  ["M9", 417.856, 43.200],
+  ["M9", 417.856, 49.200],
+  ["M9", 417.856, 80.400],
+  ["M9", 417.856, 86.400],
+  ["M9", 417.856, 92.400],
+  ["M9", 417.856, 123.600],
+  ["M9", 417.856, 129.600],
+  ["M9", 417.856, 135.600],
+  ["M9", 417.856, 166.800],
+  ["M9", 417.856, 172.800],
+  ["M9", 417.856, 178.800],
+  ["M9", 417.856, 210.000],
+  ["M9", 417.856, 216.000],
+  ["M9", 417.856, 222.000],
+  ["M9", 417.856, 253.200],
+  ["M9", 417.856, 259.200],
+  ["M9", 461.056, 37.200],
+  ["M9", 461.056, 43.200],
+  ["M9", 461.056, 49.200],
+  ["M9", 461.056, 80.400],
+  ["M9", 461.056, 86.400],
+  ["M9", 461.056, 92.400],
+  ["M9", 461.056, 123.600],
+  ["M9", 461.056, 129.600],
+  ["M9", 461.056, 135.600],
+  ["M9", 461.056, 166.800],
+  ["M9", 461.056, 172.800],
+  ["M9", 461.056, 178.800],
+  ["M9", 461.056, 210.000],
+  ["M9", 461.056, 216.000],
+  ["M9", 461.056, 222.000],
+  ["M9", 461.056, 253.200],
+  ["M9", 461.056, 259.200],
+]

@@ -51,14 +51,27 @@ proc scan_swap_flops {enable_port {skip {}}} {
     incr swapped
   }
 
+  # a skipped stage may be a flop of another kind (an asynchronous reset synchronizer), so plain
+  # flops are counted by name against the skip list rather than by master
   set left 0
+  set missing 0
   foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-      incr left
+    if {![regexp {^DFF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr left
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern [$inst getName]]} {
+        set skipped 1
+      }
+    }
+    if {!$skipped} {
+      incr missing
     }
   }
   utl::info FLW 803 "scan swap: $swapped flops replaced, $kept skipped, $left plain flops left"
-  if {$left != $kept} {
-    utl::error FLW 804 "scan swap: [expr {$left - $kept}] flops have no scan twin"
+  if {$missing > 0} {
+    utl::error FLW 804 "scan swap: $missing flops have no scan twin"
   }
 }

@@ -43,8 +43,32 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
 # placement
-# pins are placed again after global placement, within the floorplan's edge constraints
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# the floorplan script places the pins, so the flow skips its own pin placement
 export POST_GLOBAL_PLACE_TCL = flow/daffodil_dec/scan_chains.tcl
+
+# timing corners
+# the lane's views come in one file per corner, each written in a session of its own
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/dec_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/dec_lane_fast.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# clock tree
+# the trunk is placed by script and the tree builder grows only the local trees under its taps
+export PRE_CTS_TCL = flow/daffodil_dec/clock_setup.tcl
+
+# port budgets count from the built tree, so the SDC is read again before timing repair
+export TOP_SDC_FILE = constraints/daffodil_dec.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/daffodil_dec/cts_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/daffodil_dec/final_rc.tcl
+
+# layout
+ifneq ($(wildcard $(LANE_VIEWS)/final.gds),)
+  export ADDITIONAL_GDS = $(LANE_VIEWS)/final.gds
+else
+  export GDS_ALLOW_EMPTY = dec_lane
+endif

@@ -43,17 +43,4 @@ foreach {match name} [regexp -all -inline $pattern $text] {
   }
 }
 
-# the common swap also counts the reset synchronizers' asynchronous flops as flops without a scan
-# twin, so its final count is made here instead: every plain flop left must be a synchronizer stage
-if {[catch {scan_swap_flops scan_en $::keep} message]} {
-  set plain 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-      if {![kept [$inst getName]]} {
-        error $message
-      }
-      incr plain
-    }
-  }
-  utl::info FLW 833 "scan swap: the $plain plain flops left are all synchronizer stages"
-}
+scan_swap_flops scan_en $::keep
