@@ -498,6 +498,59 @@ lanes and an M8 and M9 mesh.
 These outlines follow the trial netlist. They are fixed at RTL freeze, which
 has not been declared.
 
+The south edge holds 159 pins on M5 and M7 within the 9 um mouth of the
+channel between lanes 5 and 6. The record pins sit on M6 on the west edge and
+the correction pins on M6 on the east edge, both within the spine's height.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid has M1 and M2 rails, M5 and M6 straps at the lane's 5.4 um
+pitch in the spine and the channels, M7 straps of 0.544 um at a 10.8 um pitch
+over the whole die, and a mesh of 1.6 um M8 and M9 straps at a 21.6 um pitch.
+Over a lane the top has nothing below M7, and the M7 straps join the lane's M6
+supply pins. The via arrays are spaced for the cut rules: 80 nm pitch from M6
+to M7 (V6 needs 45 nm between cuts), 78 nm from M7 to M8 and 114 nm from M8 to
+M9.
+
+The die is supplied by the chip's bump array above it. Each rail has a bump
+every 43.2 um in x and y, which is two M9 strap pitches, and the VSS bumps sit
+half a pitch off the VDD bumps in both directions. Every bump pad is 16 um wide
+and lands on one M9 strap of its own rail.
+
+======  ========================================  ====  ===========
+Rail    Pad centres (um)                          Pads  Feed points
+======  ========================================  ====  ===========
+VDD     x = 10.656 + 43.2 i, y = 21.6 + 43.2 j    72    216
+VSS     x = 29.056 + 43.2 i, y = 43.2 + 43.2 j    66    187
+======  ========================================  ====  ===========
+
+A pad feeds its strap at three points 6 um apart, and these points are the
+power sources of the top's sign-off. The top row of VSS pads overhangs the
+die, so 11 of those points fall off it. The static drop at the top is held to 2%
+of the supply, and a lane's own drop to 1%.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` climbs the channel between lanes 5 and 6 through two buffers to the
+spine centre, where the tree splits into two trunks of placed buffers along
+the spine. The lane trunk halves twice and ends at the four lane columns, and
+each column buffer drives the clock pins of the north and the south lane of
+its column, so every lane pin sees the same path. The register trunk also
+starts at the centre, halves three times and ends in eight tap pairs,
+one tap for the plain registers and one for the clock gates of that eighth of
+the spine. The few registers that the placer draws into the channel (the
+core reset synchronizer beside ``rst_n``) get a tap of their own. The tree
+builder grows only the local trees under the taps and behind the clock gates.
+
+Once the local trees exist, each tap is delayed by a chain of buffers until
+the mean arrival of its registers meets the lanes' registers, which are
+clocked at the lane pins' arrival plus the lane's own insertion delay as its
+Liberty view gives it, halfway between its shortest and longest clock path.
+The top's registers therefore share the lanes' registers' arrival, whatever
+insertion the lane's tree takes within its 300 ps share.
+
 Test
 ----
 

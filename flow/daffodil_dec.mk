@@ -59,6 +59,7 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/routed.odb flow/daffodil_dec/final_rc.tcl
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp -p $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
 	cp -p $(TOP_RESULTS)/6_final.odb $@
 
 top-place: $(TOP_WORK)/placed.odb

@@ -23,14 +23,12 @@ coverage-1                 8       RTL        -           -        -       -    
 lane-a-route-2             8       sign-off   +79         0        +10.8   0         0    5,818        lane_route_a.rst
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
 top-a-route-dev            8       GDS        -12 (A)     -12      -2.6    0         -    2,961        top_route_a.rst
-top-a-route-1              8       global     -16 (A)     -16      +10.0   0         -    2,933        top_route_a.rst
-                                   route
+top-a-route-1              8       GDS        +31 (A)     0        -6.3    0         -    2,933        top_route_a.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
 sign-off's extracted timing. DRC counts the violations that sign-off judges.
 The rows top-a-route-dev and top-a-route-1 are timed at the revision A period
-by the flow, the first on its own extraction against provisional lane views
-and the second at global route against the lane's views, so their figures
-are estimates. The first one's router ended with no markers, and sign-off has
-run DRC on neither.
+on the flow's own extraction, the first against provisional lane views and
+the second against the lane's views, so their figures are estimates. Both
+routers ended with no markers, and sign-off has run DRC on neither.
