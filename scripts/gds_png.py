@@ -19,7 +19,8 @@ for index, number in enumerate(shown):
     properties.frame_color = colours[index % len(colours)]
     properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(png, width, height)
