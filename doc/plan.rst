@@ -495,8 +495,18 @@ has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with its supply
 pins on M6. The top adds M5 and M6 straps in the spine, M7 straps over the
 lanes and an M8 and M9 mesh.
 
-These outlines follow the trial netlist. They are fixed at RTL freeze, which
-has not been declared.
+The outlines are fixed at RTL freeze. The lane core is the synthesized cell
+area (5,445 um2 at the trial netlist), the scan flops' extra area (302 um2),
+the taps (45 um2) and the macros with their 2.16 um keep-outs (1,208 um2),
+over 0.53, shaped nearly square on the row and M4 track grid, with a 1.08 um
+ring. The routed lane holds 5,818 um2 of cells and 810 um2 of macros, 50.8%
+of its core. The die is four lanes at a 127.008 um pitch with margins of
+3.456 um on the west and 3.536 um on the east, and two lane heights with the
+24.3 um spine between them and 3.24 um margins to the north and south.
+
+The RTL is frozen at the netlist of revision A. Later RTL changes need a
+reason from a report, a review or a failing test, and revision B is reached
+from the routed database by ECO.
 
 The south edge holds 159 pins on M5 and M7 within the 9 um mouth of the
 channel between lanes 5 and 6. The record pins sit on M6 on the west edge and

@@ -41,6 +41,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and the chains stitched after global placement"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["corr_data[31]"]
+reason = "bit 31 of a correction word is zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register field lies in bits 7 to 0 (LANE_EN, GAP, WEIGHT), so the upper write data is not stored"
+
 # clock-domain crossings between apb_clk and clk
 [[crossing]]
 scheme = "synchroniser"
