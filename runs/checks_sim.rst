@@ -215,3 +215,16 @@ Not checked
 * The four-state run checks outputs after reset release, not in the cycles
   from the fourth ``clk`` edge of a reset, where the specification also
   states their values.
+
+Scan flush on the final netlists (checks-sim-2)
+-----------------------------------------------
+
+``make scan-flush`` then ran on the final netlists of lane-a-route-1
+(build/dec_lane/a/final.v) and top-a-route-1 (build/daffodil_dec/a/final.v,
+with the lane netlist in all eight lanes). Both passed::
+
+    SCAN FLUSH PASS dec_lane: 4 chains of 1034 to 1035 flops, 1123 shift cycles
+    SCAN FLUSH PASS daffodil_dec: 36 chains of 59 to 1279 flops, 1367 shift cycles
+
+All 36,992 scan flops of the die lie on a chain, and every chain delivered
+its pattern and its marker after exactly its length.

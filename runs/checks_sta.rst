@@ -172,3 +172,34 @@ extracted SPEF joined to the lanes', its IR report and final database), and
 so every figure at the top level above. The top's SPEF may name lane pins
 differently from the estimate used here, which the annotation count will
 show.
+
+Results on both levels' whole runs (checks-sta-2)
+-------------------------------------------------
+
+The checks then ran on the whole sign-off runs lane-a-route-2 and
+top-a-route-1 (build/signoff/lane-full and build/signoff/top-full) and the
+final databases, with ``make -k flat-timing clock-insertion slvt-share``.
+
+==========================  ==================================  ======
+Check                       Figure                              Result
+==========================  ==================================  ======
+flat timing, func, SS       setup -41.6 ps, hold +15.6 ps       FAIL
+flat timing, func, FF       setup +134.6 ps, hold -7.7 ps       FAIL
+flat timing, shift, SS      setup +4,437.5 ps, hold +15.6 ps    PASS
+flat timing, shift, FF      setup +4,613.8 ps, hold -7.7 ps     FAIL
+insertion and skew, SS      506.8 ps, 77.0 ps                   PASS
+insertion and skew, FF      323.1 ps, 57.7 ps                   PASS
+SLVT share                  19.22% of 374,701 cells             PASS
+lane utilization            50.4% (cells and macros)            report
+==========================  ==================================  ======
+
+The setup miss at SS is two endpoints on the scan-in ports: ``scan_in[18]``
+reaches ``u_lane4/u_ingress.entry[2][4]`` through the top's port buffers and
+a 246 ps hold buffer inside the lane that drives a 45 fF net. Each level
+meets its own port budget alone, and the miss appears only when both are
+added. The hold miss at FF is the one that sign-off also reports at the top
+(5 endpoints, worst -7.65 ps), from the egress relays to the scan inputs of
+``u_core_regs`` counters, so flat timing adds no new hold miss. The top's own
+registers are clocked from 428 to 475 ps at SS and each lane's from about
+460 to 505 ps, so the spread of 77 ps is mostly between the top and the
+lanes.

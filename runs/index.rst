@@ -24,6 +24,9 @@ lane-a-route-2             8       sign-off   +79         0        +10.8   0    
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
 top-a-route-dev            8       GDS        -12 (A)     -12      -2.6    0         -    2,961        top_route_a.rst
 top-a-route-1              8       GDS        +31 (A)     0        -6.3    0         -    2,933        top_route_a.rst
+top-a-route-1-signoff      8       sign-off   +9.4 (A)    0        -7.65   0         0    2,933        top_route_a.rst
+checks-sta-2               8       flat       -41.6 (A)   -58.7    -7.7    -         -    -            checks_sta.rst
+checks-sim-2               8       netlist    -           -        -       -         -    -            checks_sim.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -31,4 +34,6 @@ sign-off's extracted timing. DRC counts the violations that sign-off judges.
 The rows top-a-route-dev and top-a-route-1 are timed at the revision A period
 on the flow's own extraction, the first against provisional lane views and
 the second against the lane's views, so their figures are estimates. Both
-routers ended with no markers, and sign-off has run DRC on neither.
+routers ended with no markers. The row top-a-route-1-signoff is sign-off's
+whole run on the second layout, and checks-sta-2 is flat timing over both
+levels' whole runs, with its worst setup and hold over both modes.

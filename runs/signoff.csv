@@ -1,4 +1,20 @@
 name,figure,value
+daffodil_dec-a,bench_latency_cycles,110
+daffodil_dec-a,bench_round_cycles,13.5
+daffodil_dec-a,bench_step_cycles,94
+daffodil_dec-a,cell_area_um2,2933.2
+daffodil_dec-a,core_area_um2,128300
+daffodil_dec-a,die_area_um2,133352
+daffodil_dec-a,excepted_endpoints,776
+daffodil_dec-a,exceptions,11
+daffodil_dec-a,hold_slack_ns,-0.00765
+daffodil_dec-a,max_delays_ns,11.0417
+daffodil_dec-a,period_ns,1.04167
+daffodil_dec-a,power_mw,134.174
+daffodil_dec-a,setup_slack_ns,0.00937
+daffodil_dec-a,synth_cells,16179
+daffodil_dec-a,timed_endpoints,17342
+daffodil_dec-a,wire_length_um,202881
 dec_lane-a,bench_latency_cycles,110
 dec_lane-a,bench_round_cycles,13.5
 dec_lane-a,bench_step_cycles,94

@@ -144,8 +144,8 @@ jobs, from 7,599 markers after its first pass to none::
 
 .. image:: daffodil_dec_routed.png
 
-The routed top: lanes in red, the top's cells in grey along the spine and up
-the channel between lanes 5 and 6 to the south pins.
+The routed top from its GDS, metal layers M2 to M7, with the lanes' own
+layout (scripts/gds_png.py).
 
 The GDS holds the lane's own layout. Timing read again as above, with the
 lane's final views:
@@ -195,15 +195,49 @@ the top's synthesized database without the skip list, it fails as it should::
     [INFO FLW-0803] scan swap: 3902 flops replaced, 0 skipped, 4 plain flops left
     [ERROR FLW-0804] scan swap: 4 flops have no scan twin
 
+Sign-off of top-a-route-1
+-------------------------
+
+The routed top was judged whole with ``signoff run signoff/daffodil_dec.toml
+--record`` (eight threads, 47 minutes, of which DRC took 46). It failed on
+one check and was open on three::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.00765 ns (at least 0), ... to u_core_regs.gen_lane_count[4].count[4]$_DFF_P_/SI; 5 of 8554 endpoints miss, by 0.01739 ns in all
+    OPEN  electrical   slew/func/SS: 5 pins over; worst _15138_/Y 0.4108 ns (at most 0.32)
+    OPEN  clocks       slew/func/TT: 70.532 ps (at most 60), u_apb_reset_sync.stage1_n$_DFF_PN0_/CLK; 2 of 3906 pins over
+    OPEN  levels       dec_lane: build/signoff/lane-full/report.json says FAIL
+    SIGNOFF FAIL daffodil_dec-a (not signed off): 25 passed; failed: slack; open: clocks, electrical, levels
+
+=============================  =====================================
+Item                           top-a-route-1, sign-off
+=============================  =====================================
+Setup, SS, 1.0417 ns           +9.4 ps
+Hold, FF                       -7.65 ps on 5 endpoints
+Clock latency, skew (top)      449 ps, 46.6 ps
+DRC (276 of 1,377 windows)     0 judged, 132,013 stock markers
+LVS                            pass (metal traced to cell pins)
+IR drop                        1.76% (12.3 mV, VSS)
+Power, workload, TT            134.2 mW, 128.6 mW of it in the SRAMs
+Cells, area                    19,413 placed, 2,933 um2
+Mutants, coverage              30 of 30, 99.7% lines
+=============================  =====================================
+
+The slew misses are the five ``lane_weight`` configuration nets, each driven
+by an INVx1 across the spine to two lanes, and the APB reset synchronizer's
+clock pins, which the tree builder left on a weak branch. The hold misses are
+at the fast corner on scan and synchronized-data inputs. None was repaired:
+each is a small change to the routed database and is left to an ECO stage,
+which has not been written. ``levels`` read the lane's run lane-a-route-2,
+whose verdict was FAIL only on two pending rows removed since, so it needs a
+new whole lane run.
+
 Not run or not judged
 ---------------------
 
-- No whole sign-off run on either layout: timing with sign-off's own
-  extraction, power, IR drop at the bump feed points, DRC and LVS were not
-  run. The GDS of top-a-route-dev has no lane layout.
-- The fast-corner hold misses of top-a-route-1 (-6.3 ps) are not repaired.
-- The flat insertion delay and skew figures come from the lanes' Liberty
-  clock paths, not from the project's flat timing script.
-- The ``func`` budgets of the scan ports pass after routing in top-a-route-1,
-  with 30.6 ps to spare on ``scan_out[16]``.
+- The GDS of top-a-route-dev has no lane layout and was not judged.
 - The trial's 913 overflow was not reproduced, so its cause is not known.
+- An earlier top layout, built while the clock scripts still had a delay
+  chain ahead of the register trunk, was judged whole too as a trial (its
+  DRC took 87 minutes and passed). It is not kept and no figure here comes
+  from it.
