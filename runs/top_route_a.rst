@@ -224,8 +224,8 @@ Mutants, coverage              30 of 30, 99.7% lines
 =============================  =====================================
 
 The slew misses are the five ``lane_weight`` configuration nets, each driven
-by an INVx1 across the spine to two lanes, and the APB reset synchronizer's
-clock pins, which the tree builder left on a weak branch. The hold misses are
+by an INVx1 across the spine, and the APB reset synchronizer's two clock
+pins, whose cause has not been traced. The hold misses are
 at the fast corner on scan and synchronized-data inputs. None was repaired:
 each is a small change to the routed database and is left to an ECO stage,
 which has not been written. ``levels`` read the lane's run lane-a-route-2,

@@ -18,8 +18,9 @@ lane-a-route-1).
 routed to GDS and judged whole by `signoff` in both modes. Every check of
 the lane passes (run lane-a-route-2, layout from commit `a45b60f`). The top
 (run top-a-route-1, layout from commit `65d4435`) misses hold by 7.65 ps on
-five endpoints and is open on three slew items, each listed in
-signoff/pending with its figure. Each figure below names its run
+five endpoints and is open on two slew items and on `levels`, each listed in
+signoff/pending with its figure. `make signoff` chains these runs but has not
+been run end to end from a clean checkout. Each figure below names its run
 (runs/index.rst).
 
 ## RTL freeze
