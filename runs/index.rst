@@ -21,6 +21,7 @@ function-a-4               8       RTL        -           -        -       -    
 lane-function-a-2          8       RTL        -           -        -       -         -    -            bench_mutants.rst
 coverage-1                 8       RTL        -           -        -       -         -    -            coverage.rst
 lane-a-route-2             8       sign-off   +79         0        +10.8   0         0    5,818        lane_route_a.rst
+lane-a-route-3             8       sign-off   +79         0        +10.8   0         0    5,818        lane_route_a.rst
 top-a-floorplan-w8         8       floorplan  -           -        -       -         -    -            top_floorplan_w8.rst
 top-a-route-dev            8       GDS        -12 (A)     -12      -2.6    0         -    2,961        top_route_a.rst
 top-a-route-1              8       GDS        +31 (A)     0        -6.3    0         -    2,933        top_route_a.rst

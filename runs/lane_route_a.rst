@@ -90,3 +90,13 @@ runs/signoff.csv. Coverage passed (99.4% of lines and branches) and the
 mutants reached 28 of 30 (93%, at least 85), so every check passed but
 ``record`` and ``mutants``, which failed only on their pending rows. Those
 rows were then removed. The run's figures equal those above.
+
+Third whole run (lane-a-route-3)
+--------------------------------
+
+With no lane row left in the pending list, the same routed lane was judged
+whole again (14 threads, 10 minutes)::
+
+    SIGNOFF PASS dec_lane-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The lane partition is signed off at revision A.

@@ -15,8 +15,9 @@ record SRAMs at the south-west and the correction RAM at the south-east (run
 lane-a-route-1).
 
 **Status: not signed off.** RTL freeze is declared (below). Both levels are
-routed to GDS and judged whole by `signoff` in both modes. Every check of
-the lane passes (run lane-a-route-2, layout from commit `a45b60f`). The top
+routed to GDS and judged whole by `signoff` in both modes. The lane is signed
+off: its whole run gives SIGNOFF PASS (run lane-a-route-3, layout from
+commit `a45b60f`). The top
 (run top-a-route-1, layout from commit `65d4435`) misses hold by 7.65 ps on
 five endpoints and is open on two slew items and on `levels`, each listed in
 signoff/pending with its figure. `make signoff` chains these runs but has not
@@ -80,8 +81,9 @@ Open, each listed in signoff/pending with its figure:
 - Flat timing fails: -41.6 ps of setup on two scan-in endpoints at SS, where
   the top's and the lane's port budgets add up, and the same hold miss as
   the top's run (runs/checks_sta.rst).
-- The top's check `levels` stays open until the lane is judged whole again
-  with no pending row.
+- The top's check `levels` read the lane's earlier run, whose verdict was
+  FAIL on two pending rows since removed. The lane's run now says PASS, so a
+  new whole run of the top is needed.
 
 - The lane is 44,905 cells, 1.7 times the plan's 26,000, so the die is larger
   than the plan's 430 x 220 um. No window depth from 8 to 16 comes near
