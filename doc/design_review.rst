@@ -112,3 +112,23 @@ Second set of cases
        issued for its lane has loaded, and the lane completes the merge
        before it loads any later step.
      - bench ``late`` (with output back-pressure while the flags arrive)
+   * - The port registers are clocked at about 450 ps at SS while both
+       neighbours capture and launch at 595 ps. Output hold is then about
+       85 ps short in silicon, and the link inputs lose as much setup, while
+       sign-off, which counts the port budgets from this die's mean register
+       arrival, reports both met.
+     - high
+     - The clock climb lifts every register of the die by two buffer stages,
+       and the flow repairs the links against the neighbours with 60 ps more
+       input delay and 60 ps of output hold. Insertion stays under 595 ps and
+       skew under 100 ps (plan, Clocking).
+     - the flat port check with the outside registers at 595 ps at SS and at
+       the scaled figure at FF (``make port-check``, runs/checks_sta.rst)
+   * - Root-propagation paths closed at revision A with little margin fail at
+       1.0 ns, and their repair needs more changes than 3% of a lane allows.
+     - high
+     - The lane is pipelined for 1.0 ns; revision A keeps margin at 960 MHz.
+     - the routed lane keeps +79 ps at 1.0 ns at SS (lane-a-route-1,
+       runs/lane_route_a.rst), so no lane endpoint needs an ECO change; the
+       top's endpoints at 1.0 ns are counted on the routed top
+       (runs/top_route_a.rst)

@@ -458,6 +458,24 @@ Port budgets in ``func`` count from the mean register clock arrival: 400 ps on
 the ``rec_`` ports, 500 ps on the ``corr_`` ports, 5 ns on the APB ports. In
 ``shift`` the scan ports carry 5 ns.
 
+Both neighbours balance their trees to the 595 ps insertion cap, so their
+link registers are clocked later than this die's mean arrival. The links are
+therefore also held against outside registers clocked at 595 ps at SS. At FF
+the outside registers are taken at 595 ps scaled by the ratio of this die's
+own insertion delay at FF to that at SS (379 ps for the tree of top-a-route-1).
+The flow repairs the links against them with 60 ps more input delay on
+``rec_valid``, ``rec_data`` and ``corr_ready`` and 60 ps of output hold on
+``rec_ready`` and the ``corr_`` outputs, which sign-off's budgets do not
+carry. The project's flat port check measures both corners.
+
+The scan ports have no budget of their own in ``func``, so they carry half the
+period there like every other port. A top scan port that feeds a lane chain
+has no register between its pin and the lane, so its half period, the route
+to the lane and the lane's path to its first chain flop add up in the flat
+view. The top buffers these routes every 80 um, and the flat timing check
+holds the sum to the period. The lane's own 35% budget on its scan inputs
+only sizes its internal path and its hold repair.
+
 Floorplan
 ---------
 
@@ -543,15 +561,19 @@ of the supply, and a lane's own drop to 1%.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` climbs the channel between lanes 5 and 6 through two buffers to the
-spine centre, where the tree splits into two trunks of placed buffers along
-the spine. The lane trunk halves twice and ends at the four lane columns, and
-each column buffer drives the clock pins of the north and the south lane of
-its column, so every lane pin sees the same path. The register trunk also
-starts at the centre, halves three times and ends in eight tap pairs,
-one tap for the plain registers and one for the clock gates of that eighth of
-the spine. The few registers that the placer draws into the channel (the
-core reset synchronizer beside ``rst_n``) get a tap of their own. The tree
+``clk`` climbs the channel between lanes 5 and 6 through four buffers to the
+spine centre, two more than the wire needs, so that every register of the die
+is clocked about 55 ps later at SS and the link registers come closer below
+the neighbours' 595 ps. From the centre the tree splits into two trunks of
+placed buffers along the spine. The lane trunk halves twice and ends at the
+four lane columns, and each column buffer drives the clock pins of the north
+and the south lane of its column, so every lane pin sees the same path. The
+register trunk also starts at the centre, halves three times and ends in eight
+tap pairs, one tap for the plain registers and one for the clock gates of that
+eighth of the spine. The few registers that the placer draws into the channel
+(the core reset synchronizer beside ``rst_n``) get a tap of their own. The
+``apb_clk`` port drives two taps: one beside the APB reset synchronizer at the
+south pins and one at the centre of the APB registers in the spine. The tree
 builder grows only the local trees under the taps and behind the clock gates.
 
 Once the local trees exist, each tap is delayed by a chain of buffers until
@@ -569,6 +591,12 @@ stages. ASAP7's scan flop has no asynchronous reset, so every other register
 uses a synchronous reset. Each lane has four chains and the top four, one of
 which holds the APB domain alone. Clock gates use ``ICGx*`` cells behind a
 wrapper whose test enable is ``scan_en`` or ``test_mode``.
+
+The top's chains are stitched by placement after global placement and
+stitched again once the clock tree is built: taps west to east, the leaves of
+each tap west to east, and inside a leaf the nearest flop next. Neighbouring
+flops of a chain then share a leaf except where the chain moves to the next
+leaf, so shift paths need few hold buffers.
 
 Verification
 ------------

@@ -19,7 +19,7 @@ ASAP7_LIB_PARTS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_
   SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
 SRAM_LIBS = $(ASAP7_LIBS)/fakeram7_128x64.lib $(ASAP7_LIBS)/fakeram7_64x28.lib
 kit_libs = $(foreach vt,$(ASAP7_VTS),$(addprefix $(ASAP7_LIBS)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(ASAP7_LIB_PARTS))))
-corner_libs = $(patsubst $(ASAP7_LIBS)/asap7sc7p5t_SEQ_%,$(CHECKS_STA)/liberty/asap7sc7p5t_SEQ_%,$(call kit_libs,$(1))) $(SRAM_LIBS)
+corner_libs = $(call kit_libs,$(1)) $(SRAM_LIBS)
 
 # flat timing, one session for each mode and corner
 # Corners carry the sign-off tool's names, which are also its SPEF names. An empty parasitics folder
@@ -39,6 +39,12 @@ CLOCK_INSERTION_LIMIT ?= 595
 CLOCK_SKEW_LIMIT ?= 100
 CLOCK_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_STA)/clock_$(corner).rpt)
 
+# link ports against the neighbours' registers at the insertion cap, also measured in the func sessions;
+# a corner other than SS scales the cap by the die's insertion there against SS, so it waits for SS
+PORT_OUTSIDE_CAP ?= 595
+PORT_REPORTS = $(foreach corner,$(FLAT_CORNERS),$(CHECKS_STA)/port_$(corner).rpt)
+$(foreach corner,$(filter-out SS,$(FLAT_CORNERS)),$(eval $(CHECKS_STA)/flat_$(CLOCK_MODE)_$(corner).rpt: $(CHECKS_STA)/flat_$(CLOCK_MODE)_SS.rpt))
+
 SLVT_LIMIT ?= 28
 LANE_FINAL_DB ?= $(LANE_FINAL)/final.odb
 TOP_FINAL_DB ?= $(TOP_FINAL)/final.odb
@@ -48,9 +54,9 @@ IR_TOTAL_PCT ?= 3.0
 IR_TOP_PCT ?= 2.0
 IR_LANE_PCT ?= 1.0
 
-.PHONY: flat-timing clock-insertion slvt-share ir-sum checks-sta checks-sta-force
+.PHONY: flat-timing clock-insertion port-check slvt-share ir-sum checks-sta checks-sta-force
 
-checks-sta: flat-timing clock-insertion slvt-share ir-sum
+checks-sta: flat-timing clock-insertion port-check slvt-share ir-sum
 
 checks-sta-force:
 
@@ -61,20 +67,9 @@ define summarize
 	@! grep -q -v ' PASS$$' $(1)
 endef
 
-# A clock gate that test_mode or scan_en holds open passes no rising edge in OpenSTA, since the condition
-# of its falling-only arc disables its default arc. Copies of the sequential libraries drop that
-# condition, so that the registers behind the gates are timed in shift.
-SEQ_LIBS = $(filter $(CHECKS_STA)/liberty/%,$(foreach corner,$(FLAT_CORNERS),$(call corner_libs,$(corner))))
-
-$(CHECKS_STA)/liberty/%.lib: $(ASAP7_LIBS)/%.lib
-	@mkdir -p $(dir $@)
-	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.tmp
-	@! cmp -s $< $@.tmp
-	@mv $@.tmp $@
-
-$(CHECKS_STA)/flat_%.rpt: checks-sta-force $(SEQ_LIBS)
+$(CHECKS_STA)/flat_%.rpt: checks-sta-force
 	@mkdir -p $(CHECKS_STA)
-	@rm -f $@ $(if $(filter $(CLOCK_MODE),$(word 1,$(subst _, ,$*))),$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt)
+	@rm -f $@ $(if $(filter $(CLOCK_MODE),$(word 1,$(subst _, ,$*))),$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt $(CHECKS_STA)/port_$(word 2,$(subst _, ,$*)).rpt)
 	@echo "flat timing $*: $(FLAT_TOP_NETLIST) with $(FLAT_LANE_NETLIST), log in $(CHECKS_STA)/flat_$*.log"
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_REVISION=$(CHECKS_REV) FLAT_REPORT=$@ FLAT_SDC=$(FLAT_SDC) \
@@ -84,6 +79,8 @@ $(CHECKS_STA)/flat_%.rpt: checks-sta-force $(SEQ_LIBS)
 	LANE_COUNT=$(LANE_COUNT) CLOCK_MODE=$(CLOCK_MODE) CLOCK_SCRIPT=scripts/clock_insertion.tcl \
 	CLOCK_NAME=clk CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	CLOCK_REPORT=$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt \
+	PORT_SCRIPT=scripts/port_check.tcl PORT_OUTSIDE_CAP=$(PORT_OUTSIDE_CAP) \
+	PORT_SLOW_CLOCK_REPORT=$(CHECKS_STA)/clock_SS.rpt PORT_REPORT=$(CHECKS_STA)/port_$(word 2,$(subst _, ,$*)).rpt \
 	sta -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_STA)/flat_$*.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_STA)/flat_$*.log; exit 1; }
 
@@ -95,6 +92,12 @@ flat-timing: $(FLAT_REPORTS)
 
 clock-insertion: $(CLOCK_REPORTS)
 	$(call summarize,$(CHECKS_STA)/clock_insertion.rpt,$^)
+
+$(CHECKS_STA)/port_%.rpt: $(CHECKS_STA)/flat_$(CLOCK_MODE)_%.rpt
+	@test -f $@
+
+port-check: $(PORT_REPORTS)
+	$(call summarize,$(CHECKS_STA)/port_check.rpt,$^)
 
 slvt-share:
 	@mkdir -p $(CHECKS_STA)

@@ -128,6 +128,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# clock gates in shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates
+# would go untimed in shift. SE is set to 0 at the gates alone: with ENA free the gate passes the clock
+# through the same arc as when it is held open.
+set gate_enables [lmap gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  get_pins [get_full_name $gate]/SE
+}]
+if {[llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
+}
+
 # registers that no clock reaches, which would drop out of the slack unseen
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
@@ -201,4 +212,9 @@ report_checks -path_delay min -sort_by_slack -format full_clock_expanded -fields
 # insertion delay and skew from the same session
 if {$mode eq $::env(CLOCK_MODE)} {
   source $::env(CLOCK_SCRIPT)
+}
+
+# the link ports against the neighbours' registers, from the same session
+if {$mode eq $::env(CLOCK_MODE) && [info exists ::env(PORT_SCRIPT)]} {
+  source $::env(PORT_SCRIPT)
 }

@@ -82,10 +82,17 @@ top_supply_layer = "M9"
 figure = "bench_round_cycles"
 max = 320
 
+# a step commits half the window within half the window of round periods: 1,280 cycles at 8 rounds
 [[goal]]
 figure = "bench_step_cycles"
-max = 1920
+max = 1280
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1960
+
+# outline fixed at RTL freeze: four lanes at a 127.008 um pitch in two rows about the spine
+[[goal]]
+figure = "die_area_um2"
+min = 133352
+max = 133353

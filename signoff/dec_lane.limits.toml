@@ -25,3 +25,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram7_64x28 = 1.0
+
+# outline fixed at RTL freeze: 116.992 x 116.640 um, the core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13645
+max = 13646

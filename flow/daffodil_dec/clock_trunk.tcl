@@ -55,8 +55,12 @@ foreach iterm [concat $sinks [lmap lane $lanes {$lane findITerm clk}]] {
 }
 
 # channel climb
+# The climb has two more stages than the wire needs. They lift every register of the die by about 55 ps
+# at SS, so that the link registers are clocked closer below the neighbours' 595 ps and the latest
+# register stays under the cap (flat port check against top-a-route-1: -43.6 ps output hold and
+# -40.7 ps input setup at SS, with 88 ps left under the cap).
 set climb_net $clock_net
-set climb_steps 2
+set climb_steps 4
 for {set step 0} {$step < $climb_steps} {incr step} {
   set y [expr {$port_y + 4.0 + $step * ($centre_y - $port_y - 4.0) / $climb_steps}]
   set climb_net [trunk_buffer clock_climb_$step $trunk_master $centre_x $y $climb_net]
@@ -158,6 +162,39 @@ foreach tap $taps {
   }
 }
 
+# apb domain
+# Its reset synchronizer lies beside the south pins, far below the rest of the domain in the spine. It
+# gets a tap of its own off the port, since one leaf shared with the spine registers reached 70.5 ps of
+# clock slew at TT (top-a-route-1).
+set apb_net [[$block findBTerm apb_clk] getNet]
+set apb_channel {}
+set apb_spine {}
+foreach iterm [$apb_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMax] / double([$block getDbUnitsPerMicron]) < $spine_bottom} {
+    lappend apb_channel $iterm
+  } else {
+    lappend apb_spine $iterm
+  }
+}
+set apb_nets {}
+foreach {name group} [list clock_apb_channel $apb_channel clock_apb_spine $apb_spine] {
+  if {![llength $group]} {
+    continue
+  }
+  set xs [lmap iterm $group {expr {[[[$iterm getInst] getBBox] xMin] / double([$block getDbUnitsPerMicron])}}]
+  set ys [lmap iterm $group {expr {[[[$iterm getInst] getBBox] yMin] / double([$block getDbUnitsPerMicron])}}]
+  foreach iterm $group {
+    $iterm disconnect
+  }
+  set net [trunk_buffer $name $trunk_master [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $apb_net]
+  foreach iterm $group {
+    $iterm connect $net
+  }
+  lappend apb_nets $net
+}
+
 # the tree builder grows the taps' trees and those behind the clock gates, and leaves the trunk
 set tree_nets {}
 foreach net $tap_nets {
@@ -169,7 +206,9 @@ foreach net $tap_nets {
     }
   }
 }
-lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
+foreach net $apb_nets {
+  lappend tree_nets [$net getName]
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -clk_nets [join $tree_nets " "]]
 

@@ -43,7 +43,11 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
 # placement
-# the floorplan script places the pins, so the flow skips its own pin placement
+# The stock flow places the pins again after global placement, inside the regions that the floorplan
+# script set, so it needs the same layers and spacing.
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = flow/daffodil_dec/scan_chains.tcl
 
 # timing corners
@@ -53,6 +57,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/dec_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/dec_lane_fast.lib
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+# Repair works from estimated parasitics. Five configuration nets that it passed at global route
+# reached 411 ps of slew against 320 in sign-off's extraction (top-a-route-1), so it keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # the trunk is placed by script and the tree builder grows only the local trees under its taps
