@@ -41,12 +41,14 @@ ci-flow: lane-check early-lane early-top
 
 # whole sign-off runs, lane first since the top's check 'levels' reads its result
 # A level that fails its run does not stop the other level or the own checks;
-# the verdicts are in each run's report.
+# the verdicts are in each run's report, and the figures go to runs/signoff.csv.
 signoff-lane: lane-views
-	-signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/lane-full
+	-signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/lane-full
 
 signoff-top: top-final signoff-lane
-	-signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top-full
+	-signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-full
 
 signoff: signoff-top
-	$(MAKE) -k checks-sta four-state scan-flush
+	$(MAKE) -k checks-sta four-state scan-flush lane-check
+include flow/handoff.mk
+include flow/eco.mk

@@ -27,8 +27,9 @@ Plan review
        stream's first round as its base, the reference round before it is
        taken from the lane's committed frame, and the carry starts clear.
      - bench ``clean`` (zero masks and an unchanged frame from reset, after
-       a re-enable and after a gap); the four-state simulation with the SRAM
-       models unknown
+       a re-enable and after a gap); the four-state simulation of the lane
+       and die netlists with the SRAM models unknown, which rejects the
+       stream-start bad input (the RTL run does not, runs/checks_sim.rst)
    * - 2. A late erasure flag for a round whose step has already loaded is
        accepted but never decoded, and the cut-over depends on relay latency.
      - medium

@@ -606,3 +606,9 @@ writes, every correction word, each step's length and overrun flag, and the
 counters. The self-checking testbench drives the top with vectors that the
 model generates, and compares each lane's words in order. The order between
 lanes is free.
+
+The throughput run offers every lane one record each 320 cycles, with errors
+dense enough that every step runs to the 1,240-cycle cap, and measures the
+slowest lane's rate over 16 step periods. ``rec_ready`` must stay high and the
+round store must never fill during it. The rate on sparse records offered
+back to back is printed beside it for information.

@@ -15,13 +15,19 @@ SIM_KNOWN = sorry: (ifnone with an edge-sensitive path is not supported|constant
 
 checks-sim: four-state scan-flush
 
-# four-state run of the top RTL with the SRAM models starting unknown
-# FOUR_STATE_BAD names a bad input of scripts/four_state/prepare_rtl.sh, which must fail.
+# four-state runs with the SRAM models starting unknown: the top RTL on the
+# bench's clean vectors, then the gate netlists of the lane and of the die
+# FOUR_STATE_BAD names a bad input of scripts/four_state/, which every run must reject.
 FOUR_STATE_CASE ?= clean
 FOUR_STATE_BAD ?=
-FOUR_STATE_WORK = $(CHECKS_SIM)/four_state$(if $(FOUR_STATE_BAD),_$(FOUR_STATE_BAD))
+FOUR_STATE_SUFFIX = $(if $(FOUR_STATE_BAD),_$(FOUR_STATE_BAD))
+FOUR_STATE_WORK = $(CHECKS_SIM)/four_state$(FOUR_STATE_SUFFIX)
 
-four-state:
+.PHONY: four-state-rtl four-state-lane four-state-top
+
+four-state: four-state-rtl four-state-lane four-state-top
+
+four-state-rtl:
 	@mkdir -p $(FOUR_STATE_WORK)
 	scripts/four_state/prepare_rtl.sh $(FOUR_STATE_WORK) $(FOUR_STATE_BAD)
 	timeout $(SIM_TIMEOUT) iverilog -g2012 -s four_state_tb -o $(FOUR_STATE_WORK)/four_state.vvp \
@@ -34,6 +40,44 @@ four-state:
 	  > $(FOUR_STATE_WORK)/run.log 2>&1; status=$$?; \
 	  grep -E '^(FOUR STATE|four-state)' $(FOUR_STATE_WORK)/run.log; \
 	  test $$status -eq 0 && grep -q '^FOUR STATE PASS$$' $(FOUR_STATE_WORK)/run.log
+
+# gate netlists of each stage, the die with the lane netlist in all eight lanes
+FOUR_STATE_STAGES ?= synth final
+FOUR_STATE_LANE_RUNS = $(addprefix four-state-lane-,$(FOUR_STATE_STAGES))
+FOUR_STATE_TOP_RUNS = $(addprefix four-state-top-,$(FOUR_STATE_STAGES))
+FOUR_STATE_MODELS = models/fakeram7_128x64.sv models/fakeram7_64x28.sv
+FOUR_STATE_LANE_BENCH = rtl/dec_pkg.sv scripts/four_state/four_state_lane_tb.sv
+FOUR_STATE_QUIET = 200
+
+.PHONY: $(FOUR_STATE_LANE_RUNS) $(FOUR_STATE_TOP_RUNS)
+
+four-state-lane: $(FOUR_STATE_LANE_RUNS)
+
+four-state-top: $(FOUR_STATE_TOP_RUNS)
+
+# work folder, testbench, netlists, testbench sources, run options
+define four_state_netlist
+	@mkdir -p $(1)
+	$(PYTHON) scripts/four_state/prepare_netlist.py --kit $(ASAP7_CELL_MODELS) --out $(1) $(if $(FOUR_STATE_BAD),--bad $(FOUR_STATE_BAD)) $(3)
+	timeout $(SIM_TIMEOUT) iverilog -g2012 -DNETLIST -s $(2) -o $(1)/four_state.vvp -c $(1)/files.f \
+	  $(FOUR_STATE_MODELS) $(4) > $(1)/compile.log 2>&1 || { tail -n 20 $(1)/compile.log; exit 1; }
+	@! grep -v -E '$(SIM_KNOWN)' $(1)/compile.log
+	timeout $(SIM_TIMEOUT) vvp -n $(1)/four_state.vvp $(5) > $(1)/run.log 2>&1; status=$$?; \
+	  grep -E '^(FOUR STATE|four-state)' $(1)/run.log; \
+	  test $$status -eq 0 && grep -q '^FOUR STATE PASS$$' $(1)/run.log
+endef
+
+$(FOUR_STATE_LANE_RUNS): four-state-lane-%:
+	$(call four_state_netlist,$(CHECKS_SIM)/four_state_lane_$*$(FOUR_STATE_SUFFIX),four_state_lane_tb,$(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$*.v,$(FOUR_STATE_LANE_BENCH),)
+
+# the die takes a short stream from reset on every lane, or a vector set of tests/cases
+FOUR_STATE_TOP_CASE ?= short
+
+$(FOUR_STATE_TOP_RUNS): TOP_WORK = $(CHECKS_SIM)/four_state_top_$*$(FOUR_STATE_SUFFIX)
+$(FOUR_STATE_TOP_RUNS): TOP_VECTORS = $(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(TOP_WORK)/short,tests/cases/$(FOUR_STATE_TOP_CASE))
+$(FOUR_STATE_TOP_RUNS): four-state-top-%:
+	$(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(PYTHON) scripts/four_state/short_case.py --out $(TOP_WORK))
+	$(call four_state_netlist,$(TOP_WORK),four_state_tb,$(BUILD)/daffodil_dec/$(CHECKS_SIM_REV)/$*.v $(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$*.v,scripts/four_state/four_state_tb.sv,+stim=$(TOP_VECTORS).stim.hex +expected=$(TOP_VECTORS).exp.hex +quiet=$(FOUR_STATE_QUIET))
 
 # shift simulation through every chain of the final netlists
 # The kit's cell models come in RVT only. Each flavour gets a copy with its own

@@ -55,11 +55,12 @@ $(TOP_WORK)/routed.odb: $(TOP_WORK)/cts.odb
 	$(TOP_ORFS) do-route
 	cp -p $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_WORK)/final.odb: $(TOP_WORK)/routed.odb flow/daffodil_dec/final_rc.tcl
+# the finished layout is the start of the timing ECO (flow/eco.mk), which writes final.*
+$(TOP_WORK)/finish.odb: $(TOP_WORK)/routed.odb flow/daffodil_dec/final_rc.tcl
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
-	cp -p $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/finish.gds
+	cp -p $(TOP_RESULTS)/6_final.v $(TOP_WORK)/finish.v
 	cp -p $(TOP_RESULTS)/6_final.odb $@
 
 top-place: $(TOP_WORK)/placed.odb

@@ -228,3 +228,183 @@ with the lane netlist in all eight lanes). Both passed::
 
 All 36,992 scan flops of the die lie on a chain, and every chain delivered
 its pattern and its marker after exactly its length.
+
+Four-state simulation of the netlists (checks-sim-3)
+----------------------------------------------------
+
+The RTL run passes on the ``stream_start`` bad input, because the ``if`` and
+``case`` statements of the RTL take an unknown condition as false. The
+four-state check therefore also runs on the gate netlists of both levels, in
+which every gate passes an unknown on unless another input decides its output.
+``make four-state`` now runs the RTL (``four-state-rtl``, as before) and the
+synthesized and final netlists of the lane (``four-state-lane``) and of the die
+(``four-state-top``). The runs were made on the working tree after commit
+``4ecf2a3`` with Icarus Verilog 13.0, on the netlists of lane-a-route-1 and
+top-a-route-1 (build/dec_lane/a/synth.v and final.v, build/daffodil_dec/a/synth.v
+and final.v).
+
+Netlist runs
+~~~~~~~~~~~~
+
+scripts/four_state/prepare_netlist.py writes a copy of each netlist into the
+work folder and gives every cell the kit's RVT model, which the compiler reads
+from the platform's Verilog folder as a library. The kit has no LVT or SLVT
+models, and the threshold voltage changes no function. Every flop is wrapped in
+a module that delays its output by 10 ps, so that a flop behind a deeper branch
+of the clock tree cannot sample its neighbour's new value in zero-delay
+simulation. The SRAMs are models/ with their contents unknown. Specify blocks
+are off and the timescale is the kit's (1 ns / 10 ps). ``scan_en`` and
+``test_mode`` are held low, so every ``SDFH`` flop takes its ``D`` input and
+every clock gate follows its enable. The die runs the top netlist with the
+lane netlist in all eight lane instances, since the top's netlist holds the
+lane as a black box.
+
+The lane runs alone with scripts/four_state/four_state_lane_tb.sv, which takes
+the top's part of the lane ports. It keeps the four ingress and four egress
+credits, sends 12 rounds from reset starting at round number 0x17 (no error but
+data qubit 5 flipped from the third round on), and issues the first step of the
+stream with the eighth round and the next step with the twelfth. ``rec_credit``,
+``corr_valid``, ``stat_loaded`` and ``stat_done`` are checked in every cycle
+after reset, ``corr_word`` with ``corr_valid``, and ``stat_overrun`` and
+``stat_cycles`` with ``stat_done``. The run fails unless both steps load and
+end, eight words leave and every credit returns.
+
+The die runs scripts/four_state/four_state_tb.sv, the RTL run's testbench,
+with the same output checks. Its vectors come from
+scripts/four_state/short_case.py, which builds them with the reference model
+as the bench's vector sets are built: 12 rounds on every lane, back to back
+from reset, with the sparse noise of the workload (96 records, 16 steps, 64
+words). The first step of every lane
+opens its stream from reset, which is the case of review finding 1.
+``FOUR_STATE_TOP_CASE=clean`` runs the bench's ``clean`` vectors instead.
+
+Flop start state
+~~~~~~~~~~~~~~~~
+
+The first netlist runs started every flop unknown, as the RTL run does
+(``prepare_netlist.py --flops unknown``). The lane's synthesized and final
+netlists then failed on the clean input::
+
+    FOUR STATE FAIL: stat_done is x in cycle 24 after reset (at 58.352 ns)
+    FOUR STATE FAIL: stat_done is x in cycle 25 after reset (at 59.394 ns)
+    FOUR STATE FAIL: corr_valid is x in cycle 26 after reset (at 60.436 ns)
+
+and the die's synthesized netlist failed from core cycle 433
+(``corr_valid is x``). A trace of the lane's waveform back through the netlist
+showed the cause. ``change_all`` in ``uf_control`` is a register without a
+reset, fed from the clock-gated node array, and is unknown until the array is
+first loaded. In the first step the phase register went unknown while its
+value was ``LOAD`` with ``init_due`` low, where the RTL's next phase is
+``LOAD`` whatever ``change_all`` holds. The unknown therefore comes from the
+gate models, which cannot see that the next-phase gates do not depend on
+``change_all`` in that state. It is not a read of an unknown value.
+
+Every flop is therefore clocked once at time 0 with a random value, as it
+powers up in silicon (Icarus's ``$urandom`` with its fixed seed, so every run
+starts alike). Only the SRAM contents start unknown, so an unknown output now
+means that an unknown SRAM word reached it. A write enable can power up high
+as well. In the die runs the odd record SRAM and the correction buffer of
+lane 0 are each written once at the first clock edge, before the reset
+reaches the lane, so two of their words hold known values at reset release.
+The testbenches therefore count the unknown words before the first clock edge
+(all 320 must be unknown) and print the count at reset release for
+information.
+
+Bad input
+~~~~~~~~~
+
+``make four-state FOUR_STATE_BAD=stream_start`` makes the same edit on the
+netlists as on the RTL: the ``D`` input of the loader's first-step flag
+(``u_loader.first``) is tied low, so every step is loaded as if it continued a
+stream and the first step reads the never-written round before it. The edit is
+made on the lane netlist, not by synthesizing the edited RTL.
+``unreset_frame`` has no netlist form, so with it the netlist runs fail at
+once with ``four-state: bad input unreset_frame has no netlist form``.
+
+A comparison of the waveforms of the lane's synthesized netlist with and
+without the edit shows the first difference at 58.9 ns, where the read data of
+the even record SRAM goes unknown in the read of round 0x16, which was never
+written. The unknown word then reaches every control output of the lane.
+
+==========  ============  ============  ==============================  ============================
+Level       Netlist       Bad input     Result                          Compile, run
+==========  ============  ============  ==============================  ============================
+top         RTL           none          PASS, 6,463 core cycles         2 min, 12 s (checks-sim-1)
+top         RTL           stream_start  PASS, a miss                    not timed
+lane        synthesized   none          PASS, 120 cycles                4 s, 4 s
+lane        synthesized   stream_start  FAIL in cycle 42                4 s, 3 s
+lane        final         none          PASS, 120 cycles                7 s, 6 s
+lane        final         stream_start  FAIL in cycle 42                4 s, 5 s
+die         synthesized   none          PASS, 1,530 core cycles         29 s, 1 min 11 s
+die         synthesized   stream_start  FAIL in core cycle 451          33 s, 49 s
+die         final         none          PASS, 1,530 core cycles         45 s, 1 min 51 s
+die         final         stream_start  FAIL in core cycle 451          37 s, 1 min 13 s
+==========  ============  ============  ==============================  ============================
+
+The netlist times were taken one run after another on one thread, with the
+machine's load average near 14 from other work.
+
+The die's clean runs printed::
+
+    four-state run: 96 records, 64 of 64 correction words, 1530 core cycles and 162 APB cycles checked
+    four-state run: corr_data unknown in 0 cycles without corr_valid, apb_prdata unknown in 0 APB cycles outside a read
+    four-state run: 320 of lane 0's 320 SRAM words unknown before the first clock edge, 318 at reset release, 298 at the end
+    FOUR STATE PASS
+
+and the lane's::
+
+    four-state lane run: 12 records, 2 of 2 steps loaded and done, 8 of 8 correction words, 120 cycles checked
+    four-state lane run: 320 of the lane's 320 SRAM words unknown before the first clock edge, 320 at reset release, 300 at the end
+    FOUR STATE PASS
+
+The bad input fails at both levels and both stages, at the lane with::
+
+    four-state: bad input stream_start applied to \u_loader.first$_DFFE_PP_ pin D
+    FOUR STATE FAIL: corr_valid is x in cycle 42 after reset (at 77.108 ns)
+    FOUR STATE FAIL: stat_done is x in cycle 42 after reset (at 77.108 ns)
+    FOUR STATE FAIL: corr_valid is x in cycle 43 after reset (at 78.150 ns)
+    FOUR STATE FAIL: stat_loaded is x in cycle 43 after reset (at 78.150 ns)
+    ...
+    FOUR STATE FAIL: stopped at 20 failed checks
+
+and at the die with::
+
+    FOUR STATE FAIL: corr_valid is x in core cycle 451 after reset (at 618.948 ns)
+    ...
+    FOUR STATE FAIL: corr_logical is xxxxxxxx in core cycle 454 after reset (at 622.074 ns)
+    ...
+    FOUR STATE FAIL: stopped at 20 failed checks
+
+Both testbenches now stop at the 20th failed check, so a failing netlist run
+ends early. The RTL run on ``unreset_frame`` still fails from core cycle 1
+(``corr_logical is xxxxxxxx``) and now ends with ``FOUR STATE FAIL: stopped at
+20 failed checks``. A missing netlist fails its run before compiling
+(``four-state: no netlist build/.../synth.v``).
+
+``make four-state`` runs its five runs one after another on one thread. It
+took 7 min 51 s on the clean input and 6 min 53 s on the bad input, the two
+side by side.
+
+The bench's ``clean`` vectors, which also open streams after a re-enable and
+after a gap, were run once on each netlist of the die, and both passed with
+176 of 176 words: 2 min 27 s of simulation for 6,463 core cycles on the
+synthesized netlists, and 3 min 41 s for 3,862 core cycles on the final ones
+with ``+quiet=200``, which shortens the final drain from 1,500 quiet cycles to
+200.
+
+Not checked
+~~~~~~~~~~~
+
+* A register that lacks its reset cannot show as unknown in the netlist runs,
+  since every flop starts at a random value. The RTL run covers that case
+  (``unreset_frame``).
+* The runs use one random power-up state. A word written during reset, like
+  the two of lane 0 above, is known, so the stream-start case would be missed
+  in a lane whose round before the first was among them.
+* The short vectors open streams only from reset. Streams after a re-enable
+  and after a gap are checked at gate level only when ``FOUR_STATE_TOP_CASE``
+  is ``clean``, as in the two runs above.
+* The bad input was made by editing the netlists. The edited RTL was not
+  synthesized.
+* Outputs are not checked in the cycles of a reset, and resets in mid-traffic
+  are not run.

@@ -27,9 +27,11 @@ module daffodil_tb;
   localparam int APB_CLEAR_CYCLES = 3;
   localparam real APB_SEES_CORE_RESET_NS = 40.0;
 
+  localparam int ROUND_PERIOD = 320;
   localparam int ROUND_GOAL = 320;
-  localparam int STEP_GOAL = 1920;
   localparam int LATENCY_GOAL = 1960;
+  localparam int STORE_FULL_ROUNDS = 255;
+  localparam int SUSTAINED_PERIODS = 16;
 
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
@@ -132,6 +134,7 @@ module daffodil_tb;
   int window = 12;
   int half = 6;
   int cap = 1880;
+  int step_goal = 1920;
   logic [31:0] expected_id = 32'hDAF0_010C;
 
   function automatic void fail(string text);
@@ -271,6 +274,7 @@ module daffodil_tb;
     end
     half = window / 2;
     cap = 160 * window - 40;
+    step_goal = half * ROUND_PERIOD;
     $display("vectors %s: %0d records, %0d APB items, window %0d", name, stim_records, stim_apb_items, window);
   endtask
 
@@ -311,6 +315,8 @@ module daffodil_tb;
   bit mirror_on = 1'b0;
   logic [27:0] mirror_words [LANES][$];
   int mirror_compared = 0;
+  longint step_end_cycle [LANES][$];
+  longint round_accept_cycle [LANES];
 
   function automatic void clear_scoreboard();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -334,8 +340,12 @@ module daffodil_tb;
       for (int stamp = 0; stamp < 32; stamp++)
         stamp_accept_cycle[lane][stamp] = -1;
       mirror_words[lane].delete();
+      step_end_cycle[lane].delete();
+      round_accept_cycle[lane] = -1;
     end
     mirror_compared = 0;
+    latency_worst = 0;
+    latency_samples = 0;
     words_total = 0;
     records_accepted = 0;
     overrun_words = 0;
@@ -413,6 +423,7 @@ module daffodil_tb;
       overrun_words++;
     if (last) begin
       steps_seen[lane]++;
+      step_end_cycle[lane].push_back(cycle);
       if (overrun)
         overrun_steps[lane]++;
       step_position[lane] = 0;
@@ -518,6 +529,50 @@ module daffodil_tb;
         if (!first_stamp_known[lane]) begin
           first_stamp_known[lane] = 1'b1;
           first_stamp[lane] = rec_data[68:64];
+        end
+      end
+    end
+  end
+
+  // sustained run: record pace, rec_ready and store occupancy
+
+  bit sustained_watch = 1'b0;
+  int pace_faults = 0;
+  int ready_low_cycles = 0;
+  int store_rounds_worst = 0;
+  bit store_full_seen = 1'b0;
+
+  always @(posedge clk) begin
+    int lane;
+    int held;
+    if (sustained_watch && rst_n) begin
+      if (rec_ready !== 1'b1) begin
+        if (ready_low_cycles == 0)
+          fail("rec_ready fell in the sustained run");
+        ready_low_cycles++;
+      end
+
+      if (rec_valid && rec_ready && rec_data[63:49] == 0) begin
+        lane = int'(rec_data[71:69]);
+        if (round_accept_cycle[lane] >= 0 && cycle - round_accept_cycle[lane] != ROUND_PERIOD) begin
+          if (pace_faults == 0)
+            fail($sformatf("lane %0d: a round was accepted %0d cycles after the one before, not %0d", lane,
+                           cycle - round_accept_cycle[lane], ROUND_PERIOD));
+          pace_faults++;
+        end
+        round_accept_cycle[lane] = cycle;
+      end
+
+      // The store occupancy is not visible at the ports or registers. A step whose last word has
+      // left has loaded, so the store holds at most the rounds from the next step's reference round on.
+      for (lane = 0; lane < LANES; lane++) begin
+        held = rounds_accepted[lane] + 1 - steps_seen[lane] * half;
+        if (held > store_rounds_worst)
+          store_rounds_worst = held;
+        if (held >= STORE_FULL_ROUNDS && !store_full_seen) begin
+          store_full_seen = 1'b1;
+          fail($sformatf("lane %0d: the store may be full (%0d rounds accepted, %0d steps sent)", lane,
+                         rounds_accepted[lane], steps_seen[lane]));
         end
       end
     end
@@ -1546,8 +1601,8 @@ module daffodil_tb;
         longest = int'(value[27:16]);
     end
     $display("FIGURE step_cycles %0d", longest);
-    if (longest > STEP_GOAL)
-      fail($sformatf("the longest step took %0d cycles, over the goal of %0d", longest, STEP_GOAL));
+    if (longest > step_goal)
+      fail($sformatf("the longest step took %0d cycles, over the goal of %0d", longest, step_goal));
     if (latency_samples == 0)
       fail("no step was seen end, so latency_cycles has no sample");
     $display("FIGURE latency_cycles %0d", latency_worst);
@@ -1556,10 +1611,62 @@ module daffodil_tb;
   endtask
 
   task automatic test_throughput();
-    real mean;
+    logic [31:0] value;
+    real rate;
     real slowest;
     int slowest_lane;
+    int longest;
+    int ends;
+
+    // dense windows at one record per round period on every lane
     ready_mode = READY_HIGH;
+    latency_on = 1'b1;
+    load_vectors("sustained");
+    sustained_watch = 1'b1;
+    run_vectors("sustained", 0);
+    sustained_watch = 1'b0;
+    latency_on = 1'b0;
+
+    slowest = 0.0;
+    slowest_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ends = step_end_cycle[lane].size();
+      if (ends < SUSTAINED_PERIODS + 1) begin
+        fail($sformatf("lane %0d ended %0d steps, too few to measure %0d step periods", lane, ends, SUSTAINED_PERIODS));
+        continue;
+      end
+      rate = real'(step_end_cycle[lane][ends - 1] - step_end_cycle[lane][0]) / real'((ends - 1) * half);
+      $display("lane %0d: %0d steps, %0d overran, a round every %0.2f cycles", lane, ends, overrun_steps[lane], rate);
+      if (rate > slowest) begin
+        slowest = rate;
+        slowest_lane = lane;
+      end
+    end
+    $display("FIGURE round_cycles %0.1f", slowest);
+    if (slowest > real'(ROUND_GOAL))
+      fail($sformatf("lane %0d commits a round every %0.2f cycles, over the goal of %0d", slowest_lane, slowest, ROUND_GOAL));
+
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read_ok(lane_address(lane, OFFSET_CYCLES), value);
+      if (int'(value[27:16]) > longest)
+        longest = int'(value[27:16]);
+      if (int'(value[27:16]) != cap)
+        fail($sformatf("lane %0d: the longest step took %0d cycles, the windows run to the cap of %0d", lane, value[27:16], cap));
+    end
+    if (longest > step_goal)
+      fail($sformatf("the longest step took %0d cycles, over the goal of %0d", longest, step_goal));
+    if (latency_samples == 0)
+      fail("no step was seen end in the sustained run");
+    if (latency_worst > LATENCY_GOAL)
+      fail($sformatf("a step's last word left %0d cycles after its issuing record, over the goal of %0d", latency_worst, LATENCY_GOAL));
+    $display("FIGURE step_cycles %0d", longest);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    $display("sustained run: at most %0d rounds in a store, rec_ready low for %0d cycles, %0d rounds off the record pace",
+             store_rounds_worst, ready_low_cycles, pace_faults);
+
+    // sparse windows offered back to back, from a core reset
+    restart_core();
     load_vectors("throughput");
     run_vectors("throughput", 0);
     slowest = 0.0;
@@ -1569,17 +1676,13 @@ module daffodil_tb;
         fail($sformatf("lane %0d gave %0d words, too few to measure its rate", lane, words_seen[lane]));
         continue;
       end
-      mean = real'(last_word_cycle[lane] - first_word_cycle[lane]) / real'(words_seen[lane] - 1);
-      $display("lane %0d: %0d words in %0d cycles, %0.1f cycles a round", lane, words_seen[lane],
-               last_word_cycle[lane] - first_word_cycle[lane], mean);
-      if (mean > slowest) begin
-        slowest = mean;
+      rate = real'(last_word_cycle[lane] - first_word_cycle[lane]) / real'(words_seen[lane] - 1);
+      if (rate > slowest) begin
+        slowest = rate;
         slowest_lane = lane;
       end
     end
-    $display("FIGURE round_cycles %0.1f", slowest);
-    if (slowest > real'(ROUND_GOAL))
-      fail($sformatf("lane %0d commits a round every %0.1f cycles, over the goal of %0d", slowest_lane, slowest, ROUND_GOAL));
+    $display("sparse windows back to back: lane %0d, the slowest, commits a round every %0.1f cycles", slowest_lane, slowest);
   endtask
 
   task automatic ready_high_after(int index, int cycles);

@@ -18,6 +18,7 @@ LANES = model.LANES
 ROUND_PERIOD = 320
 STAGGER = 40
 SETTLE = 64
+SUSTAINED_STEPS = 17
 ALL_QUBITS = model.MASK17
 
 
@@ -185,6 +186,34 @@ def throughput(case):
     for index in range(60):
         for lane in range(LANES):
             case.record(LANES * index + lane, lane, *sources[lane].round())
+
+
+def sustained(case, pace=ROUND_PERIOD, steps=SUSTAINED_STEPS):
+    """Every lane at one record per `pace` cycles, each window made of the stored block twice."""
+    window = case.window
+    rng = case.rng
+    if window.rounds not in SUSTAINED_BLOCKS:
+        raise MissingSustainedBlock(window.rounds)
+    block, w_space, w_time = SUSTAINED_BLOCKS[window.rounds]
+    for lane in range(LANES):
+        case.write(0, model.ADDR_WEIGHT + 4 * lane, (w_time << 4) | w_space)
+
+    # outcomes follow the block's events from the zero reference of a stream opened after reset
+    stamps = [int(rng.integers(32)) for _ in range(LANES)]
+    outcomes = [0] * LANES
+    start = case.now + 1 + SETTLE
+    for index in range(step_rounds(window, steps)):
+        events, erasures, lowconf = block[index % window.half]
+        for lane in range(LANES):
+            outcomes[lane] ^= events
+            record = outcomes[lane] | (erasures << 16) | (lowconf << 33)
+            stamp = (stamps[lane] + index) % 32
+            case.record(start + pace * index + (pace // LANES) * lane, lane, stamp, record,
+                        "open" if index == 0 else "next")
+
+    lengths = {step.decode.cycles for step in case.decoder.steps}
+    assert len(case.decoder.steps) == LANES * steps, len(case.decoder.steps)
+    assert all(step.decode.overrun for step in case.decoder.steps) and lengths == {window.cap}, lengths
 
 
 def late(case):
@@ -536,6 +565,22 @@ def dense(case):
     assert overruns.count(0) >= 2 and overruns.count(1) >= 1, overruns
 
 
+# A block of W/2 rows for a stream at weight 0xFF, found by search_sustained_block
+# (--search-sustained 60000 --seed 12). A stream whose rounds repeat its events,
+# erasures and low-confidence flags decodes the block twice in every window. That
+# decode has not reached PEEL by D_END, and it selects no time edge across the
+# commit line, so the carry stays clear and every step runs to the cap. Rows are
+# (events, erasures, low-confidence flags).
+SUSTAINED_BLOCKS = {
+    8: ([
+        (0x33AD, 0x04600, 0xC5DB),
+        (0xFF6D, 0x07C68, 0x8042),
+        (0x94CD, 0x054D8, 0xEC83),
+        (0xACC3, 0x0F8F4, 0xD9F7),
+    ], 15, 15),
+}
+
+
 # Windows at the reset weights in which the choice of one node in the ROOT update
 # decides a committed mask: RIGHT and UP tied, LEFT against a DOWN or UP label
 # that differs from it, two labels that first differ in one given bit, or an UP
@@ -742,6 +787,10 @@ class MissingOrderWindows(Exception):
     pass
 
 
+class MissingSustainedBlock(Exception):
+    pass
+
+
 def search_cap_window(rounds, w_space, w_time, iterations, seed):
     """Anneal an event, erasure and low-confidence pattern towards the longest decode."""
     window = model.Window(rounds)
@@ -778,6 +827,42 @@ def search_cap_window(rounds, w_space, w_time, iterations, seed):
     return rows, best_score
 
 
+def search_sustained_block(rounds, w_space, w_time, iterations, seed):
+    """Anneal a block of W/2 rows towards the longest decode of the window that repeats it twice.
+
+    The carry out of that window must be clear, so that every step of a stream that repeats the
+    block decodes the same window as its first step."""
+    window = model.Window(rounds)
+    rng = np.random.default_rng(seed)
+    shapes = ((window.half, model.DETECTORS), (window.half, model.QUBITS), (window.half, model.DETECTORS))
+    current = [rng.random(shape) < density for shape, density in zip(shapes, (0.3, 0.15, 0.3))]
+
+    def length(block):
+        decode = model.decode_window(window, *(np.vstack([array, array]) for array in block), w_space, w_time)
+        penalty = 0 if decode.carry(window.half) == 0 else 300
+        return decode.t_peel + int(decode.overrun) - penalty
+
+    score = length(current)
+    best, best_score = current, score
+    for iteration in range(iterations):
+        temperature = 20.0 * (1 - iteration / iterations) + 1.0
+        candidate = [array.copy() for array in current]
+        for _ in range(rng.integers(1, 4)):
+            array = candidate[rng.integers(3)]
+            array[rng.integers(array.shape[0]), rng.integers(array.shape[1])] ^= True
+        candidate_score = length(candidate)
+        if candidate_score >= score or rng.random() < np.exp((candidate_score - score) / temperature):
+            current, score = candidate, candidate_score
+            if score > best_score:
+                best, best_score = current, score
+                if best_score > window.d_end:
+                    break
+    weights = [1 << np.arange(shape[1]) for shape in shapes]
+    rows = [tuple(int(np.dot(array[row].astype(np.int64), weight)) for array, weight in zip(best, weights))
+            for row in range(window.half)]
+    return rows, best_score
+
+
 CASES = {
     "workload": (workload, 11),
     "throughput": (throughput, 12),
@@ -789,6 +874,7 @@ CASES = {
     "dense": (dense, 18),
     "boundary": (boundary, 19),
     "order": (order, 20),
+    "sustained": (sustained, 21),
 }
 
 
@@ -803,6 +889,12 @@ def main():
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent)
     parser.add_argument("--search-cap", type=int, metavar="ITERATIONS",
                         help="search a cap window for --window at weight 0xFF and print it (takes minutes)")
+    parser.add_argument("--search-sustained", type=int, metavar="ITERATIONS",
+                        help="search a sustained block for --window at weight 0xFF and print it (takes minutes)")
+    parser.add_argument("--seed", type=int, help="seed of a search (default: the window depth)")
+    parser.add_argument("--pace", type=int, default=ROUND_PERIOD,
+                        help="cycles between the records of one lane in the sustained set")
+    parser.add_argument("--steps", type=int, default=SUSTAINED_STEPS, help="steps of each lane in the sustained set")
     parser.add_argument("names", nargs="*", help="vector sets to write (default: all)")
     arguments = parser.parse_args()
     unknown = set(arguments.names) - set(CASES)
@@ -810,8 +902,11 @@ def main():
         parser.error(f"unknown vector sets: {', '.join(sorted(unknown))}")
 
     window = arguments.window or package_window()
-    if arguments.search_cap:
-        rows, length = search_cap_window(window, 15, 15, arguments.search_cap, window)
+    if arguments.search_cap or arguments.search_sustained:
+        if arguments.search_cap:
+            rows, length = search_cap_window(window, 15, 15, arguments.search_cap, arguments.seed or window)
+        else:
+            rows, length = search_sustained_block(window, 15, 15, arguments.search_sustained, arguments.seed or window)
         print(f"    {window}: ([")
         for row in rows:
             print(f"        (0x{row[0]:04X}, 0x{row[1]:05X}, 0x{row[2]:04X}),")
@@ -824,10 +919,18 @@ def main():
         build, seed = CASES[name]
         case = Case(name, window, seed)
         try:
-            build(case)
+            if name == "sustained":
+                build(case, arguments.pace, arguments.steps)
+            else:
+                build(case)
         except MissingCapWindow:
             print(f"{name}: no cap window is stored for W = {window}, so no file was written "
                   f"(find one with --search-cap)", file=sys.stderr)
+            status = 1
+            continue
+        except MissingSustainedBlock:
+            print(f"{name}: no sustained block is stored for W = {window}, so no file was written "
+                  f"(find one with --search-sustained)", file=sys.stderr)
             status = 1
             continue
         except MissingOrderWindows:

@@ -1,0 +1,3 @@
+# abstract of the routed top for chip integration
+read_db $::env(HANDOFF_DB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUTPUT)

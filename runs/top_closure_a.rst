@@ -1,0 +1,109 @@
+Top closure at revision A
+=========================
+
+The top's first whole run (top-a-route-1) passed 25 checks and missed on hold
+at FF, on the slew of five nets and on the clock slew of the APB reset
+synchronizer. Flat timing over both levels (checks-sta-2) also missed setup
+on two scan-in paths, and a new flat port check against the neighbours'
+595 ps registers (checks-sta-3, on the same layouts) missed by 40 to 56 ps.
+Each class was traced to its cause in the layout of top-a-route-1, fixed in
+the flow, and the top was built again from placement (top-a-route-2).
+
+Hold buffers on the scan chains
+-------------------------------
+
+Sign-off's hold miss at FF was 7.65 ps on five endpoints, and behind it the
+flow had inserted 2,204 hold buffers at the top (4_1_cts.log). Tracing each
+scan input back to the flop before it in top-a-route-1's final database gave:
+
+=================================  =======  =============
+Neighbouring flops of a chain      Pairs    Hold buffers
+=================================  =======  =============
+on the same clock leaf             1,571    0
+on two leaves of one tap           1,954    1,443
+under two taps                     367      426
+=================================  =======  =============
+
+The chains had been stitched by placement before the tree existed, so a
+chain ran across leaf boundaries about 2,300 times. The chains are now
+stitched again in the tree's post hook, ahead of timing repair
+(flow/daffodil_dec/scan_reorder.tcl): taps west to east, leaves of a tap
+west to east, and inside a leaf the nearest flop next. The chains keep their
+ports, their domain and their lengths (1,279 three times and 59). The chain
+then changes leaf 315 times, and the flow's hold repair after the tree
+inserted 629 buffers instead of 2,204::
+
+  [INFO FLW-0863] scan chains by clock leaf: lengths 1279 1279 1279 59, leaf changes 80 127 99 9, 9 idle buffers removed
+  [INFO RSZ-0032] Inserted 629 hold buffers.
+
+Slew on the configuration nets
+------------------------------
+
+Sign-off read 411 ps of slew against 320 at SS on ``lane_weight[26]`` and
+four other configuration nets, each driven by an INVx1 in the spine (the
+inverter that follows an ``SDFH`` relay flop's QN) across up to 93 um to a
+lane pin. No net was marked dont_touch, and repair at global route had found
+and fixed nine other slew violations: these five were under the limit in the
+flow's estimate and over it in sign-off's extraction. The flow's repair now
+keeps a 20% margin on slew and capacitance (``SLEW_MARGIN``, ``CAP_MARGIN``),
+and after the tree every signal net longer than 80 um gets repeaters
+(``repair_design -max_wire_length 80`` in flow/daffodil_dec/cts_repair.tcl),
+which split 677 long nets with 720 buffers::
+
+  [INFO RSZ-0037] Found 677 long wires.
+  [INFO RSZ-0038] Inserted 720 buffers in 677 nets.
+
+APB reset synchronizer clock slew
+---------------------------------
+
+The ``apb_clk`` tree of top-a-route-1 was one small H-tree at the spine
+centre. Its leaf buffer ``clkbuf_3_4__f_apb_clk`` at y = 81.5 um drove three
+registers at y = 114 um and the two reset synchronizer stages at y = 8.4 um,
+beside the south pins, so those two clock pins saw 70.5 ps of slew at TT
+against the limit of 60. The trunk script now splits the port's sinks into
+those in the channel and those in the spine, and gives each group a placed
+tap at its centre (``clock_apb_channel``, ``clock_apb_spine``), under which
+the tree builder grows the local trees.
+
+Scan-in paths in flat timing
+----------------------------
+
+Flat timing missed setup by 41.6 ps at SS from ``scan_in[18]`` into
+``u_lane4``'s first chain flop. The port takes half the period in ``func``
+(the specification's default for ports without a budget), and the path then
+crossed 300 um from the south pins to the lane behind one BUFx6f: 245.8 ps of
+wire and buffer before the lane's own hold buffers. The top's sign-off saw
+the same path with 64.5 ps to spare, because it counts the port from the
+top's mean register arrival and the lane pin from the lane's Liberty view,
+which together are about 106 ps kinder than the flat netlist. The same class
+was the only top endpoint to fail at 1.0 ns (``u_lane4/scan_out`` to
+``scan_out``, -11.6 ps at SS on top-a-route-1 with sign-off's parasitics).
+The long-net repeaters above cover these feeds, and the scan ports' budget
+across the levels is settled in the plan (Clocks and timing).
+
+Link ports against the neighbours
+---------------------------------
+
+The flat port check (scripts/port_check.tcl, run inside the flat ``func``
+sessions) clocks the outside registers at 595 ps at SS and at 595 ps scaled by
+the die's own insertion ratio at FF (379.4 ps for top-a-route-1). On
+top-a-route-1 it failed at both corners (checks-sta-3)::
+
+  SS  ports  setup   -40.7 ps  hold   -43.6 ps  outside latency 595.0 ps  FAIL
+  FF  ports  setup   179.9 ps  hold   -55.8 ps  outside latency 379.4 ps  FAIL
+
+=================  ======  =========  =========  =========  =========
+Link               Dir     SS setup   SS hold    FF setup   FF hold
+=================  ======  =========  =========  =========  =========
+record_in          input   +39.2      +222.1     +301.0     +120.0
+record_ready       output  +553.5     -43.6      +601.9     -49.3
+correction_ready   input   -40.7      +241.3     +179.9     +145.4
+correction_out     output  +252.5     -42.7      +390.6     -55.8
+=================  ======  =========  =========  =========  =========
+
+The misses are the 120 to 167 ps by which the top's registers were clocked
+before the neighbours'. The climb from the clock port now has two more
+stages, which lift every register of the die by about 55 ps at SS and leave
+the latest register under the 595 ps cap, and the flow repairs the links
+with 60 ps more input delay and 60 ps of output hold than sign-off's budgets
+(constraints/daffodil_dec.sdc, flow mode only).
