@@ -31,19 +31,29 @@ top-synth: $(if $(wildcard $(TOP_LANE_VIEWS)/dec_lane_slow.lib),,$(TOP_WORK)/dec
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
-# the floorplan hooks are no prerequisites of the stock rules, so the steps always run again
-top-floorplan: top-synth
+# The stock rules know nothing of the floorplan hooks, so the floorplan runs again when any of them
+# or the RTL changes. The lane's views come first, since synthesis reads the lane's Liberty and the
+# floorplan its LEF.
+TOP_FLOORPLAN_INPUTS = $(wildcard rtl/*.sv) constraints/daffodil_dec.sdc flow/common/scan_swap.tcl \
+  $(addprefix flow/daffodil_dec/,die.tcl floorplan.tcl scan_flops.tcl pdn.tcl bumps.tcl)
+
+$(TOP_WORK)/floorplan.odb: $(TOP_FLOORPLAN_INPUTS) | lane-views
 	test -f $(TOP_LANE_VIEWS)/dec_lane.lef
+	test -f $(TOP_LANE_VIEWS)/dec_lane_slow.lib
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	$(TOP_ORFS) $(TOP_RESULTS)/1_synth.odb
 	$(TOP_ORFS) do-floorplan
-	cp -p $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+	cp -p $(TOP_RESULTS)/2_floorplan.odb $@
+
+top-floorplan: $(TOP_WORK)/floorplan.odb
 
 # each later stage starts from the database that the stage before saved, and runs again when that
 # database or the stage's own hooks change; a change of config.mk alone restarts nothing
 TOP_SDC = constraints/daffodil_dec.sdc
-TOP_CLOCK_HOOKS = $(addprefix flow/daffodil_dec/,clock_setup.tcl clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
+TOP_CLOCK_HOOKS = $(addprefix flow/daffodil_dec/,clock_setup.tcl clock_trunk.tcl clock_balance.tcl cts_repair.tcl scan_reorder.tcl)
 
-$(TOP_WORK)/placed.odb: $(TOP_WORK)/floorplan.odb $(TOP_SDC) flow/daffodil_dec/scan_chains.tcl
+$(TOP_WORK)/placed.odb: $(TOP_WORK)/floorplan.odb $(TOP_SDC) flow/daffodil_dec/scan_chains.tcl flow/common/scan_stitch.tcl
 	$(TOP_ORFS) do-place
 	cp -p $(TOP_RESULTS)/3_place.odb $@
 
