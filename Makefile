@@ -52,3 +52,4 @@ signoff: signoff-top
 	$(MAKE) -k checks-sta four-state scan-flush lane-check
 include flow/handoff.mk
 include flow/eco.mk
+include flow/mutant_equiv.mk

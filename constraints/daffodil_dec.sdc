@@ -51,9 +51,11 @@ set apb_outside [at_mean_arrival apb_clk]
 
 # neighbours' registers
 # Both neighbours clock their link registers at the 595 ps insertion cap, later than the mean arrival
-# that the budgets count from. The flow therefore repairs the links with 60 ps more input delay and
-# 60 ps of output hold, which the flat port check at 595 ps measures (runs/checks_sta.rst).
+# that the budgets count from, by about 100 ps at SS and 70 ps at FF. The flow therefore repairs the
+# links with 60 ps more input delay and 110 ps of output hold, which the flat port check at 595 ps
+# measures (runs/top_closure_a.rst).
 set link_lead [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.0 : 60.0}]
+set link_hold [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.0 : 110.0}]
 
 # round-record link
 set rec_budget [expr {$mode eq "shift" ? $clk_half : 400.0}]
@@ -61,7 +63,7 @@ set rec_inputs [get_ports {rec_valid rec_data[*]}]
 set_input_delay {*}$clk_outside -max [expr {$rec_budget + $link_lead}] $rec_inputs
 set_input_delay {*}$clk_outside -min 0 $rec_inputs
 set_output_delay {*}$clk_outside -max $rec_budget [get_ports rec_ready]
-set_output_delay {*}$clk_outside -min [expr {-$link_lead}] [get_ports rec_ready]
+set_output_delay {*}$clk_outside -min [expr {-$link_hold}] [get_ports rec_ready]
 
 # correction link
 set corr_budget [expr {$mode eq "shift" ? $clk_half : 500.0}]
@@ -69,7 +71,7 @@ set_input_delay {*}$clk_outside -max [expr {$corr_budget + $link_lead}] [get_por
 set_input_delay {*}$clk_outside -min 0 [get_ports corr_ready]
 set corr_outputs [get_ports {corr_valid corr_data[*] corr_logical[*]}]
 set_output_delay {*}$clk_outside -max $corr_budget $corr_outputs
-set_output_delay {*}$clk_outside -min [expr {-$link_lead}] $corr_outputs
+set_output_delay {*}$clk_outside -min [expr {-$link_hold}] $corr_outputs
 
 # apb
 set apb_budget 5000.0
@@ -90,9 +92,14 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend scan_clk_outputs scan_out[$chain]
   }
 }
-set_input_delay {*}$clk_outside -max $clk_half [get_ports $scan_clk_inputs]
+# The feeds between the scan ports and the lanes have no register at the top. The flat view read a
+# scan-in feed about 100 ps slower than the top's view of the lane did (top-a-route-2), so the flow
+# repairs the feeds with 100 ps more delay in and 30 ps more out.
+set scan_in_lead [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.0 : 100.0}]
+set scan_out_lead [expr {[info exists ::env(SIGNOFF_MODE)] ? 0.0 : 30.0}]
+set_input_delay {*}$clk_outside -max [expr {$clk_half + $scan_in_lead}] [get_ports $scan_clk_inputs]
 set_input_delay {*}$clk_outside -min 0 [get_ports $scan_clk_inputs]
-set_output_delay {*}$clk_outside -max $clk_half [get_ports $scan_clk_outputs]
+set_output_delay {*}$clk_outside -max [expr {$clk_half + $scan_out_lead}] [get_ports $scan_clk_outputs]
 set_output_delay {*}$clk_outside -min 0 [get_ports $scan_clk_outputs]
 set_input_delay {*}$apb_outside -max $apb_half [get_ports scan_in[34]]
 set_input_delay {*}$apb_outside -min 0 [get_ports scan_in[34]]

@@ -126,8 +126,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 step_done timing
 
-set repair_setup [expr {$::env(ECO_REPAIR_SETUP) && [dict get $before slow max wns] < 0}]
-set repair_hold [expr {[dict get $before slow min wns] < 0 || [dict get $before fast min wns] < 0}]
+# a round repairs what is short of its margin, not only what fails
+set repair_setup [expr {$::env(ECO_REPAIR_SETUP) && [dict get $before slow max wns] < $::env(ECO_SETUP_MARGIN)}]
+set repair_hold [expr {min([dict get $before slow min wns], [dict get $before fast min wns]) < $::env(ECO_HOLD_MARGIN)}]
 set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
 set repaired [expr {$repair_setup || $repair_hold || $repair_electrical}]
 
@@ -152,8 +153,10 @@ if {$repaired} {
   global_route -start_incremental
 
   # slew and capacitance, then timing, sizing and Vt before buffers
+  # The slew margin covers the repair's own estimate of the nets, which read 320 ps where the
+  # extraction gave 338 ps.
   if {$repair_electrical} {
-    repair_design -verbose
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
@@ -239,7 +242,7 @@ if {$repaired} {
   extract_and_annotate $results/6_final.spef
   step_done extract_after
 } else {
-  puts "eco: no setup, hold, slew or capacitance miss at either corner, so the database is kept as it was"
+  puts "eco: nothing short of its margin at either corner, so the database is kept as it was"
   set round_changes [compare_placements $start_cells $start_cells]
   set total_changes [compare_placements $frozen_cells $start_cells]
   file copy -force $results/6_start.spef $results/6_final.spef
@@ -282,9 +285,10 @@ puts $record "$round of $::env(DESIGN_NAME), revision $::env(REVISION), clk peri
 puts $record "start    $::env(ECO_INPUT)"
 puts $record "frozen   $::env(ECO_FROZEN)"
 puts $record "margins  hold $::env(ECO_HOLD_MARGIN) ps, setup $::env(ECO_SETUP_MARGIN) ps\
-  (setup repair [expr {$::env(ECO_REPAIR_SETUP) ? "on" : "off"}])"
+  (setup repair [expr {$::env(ECO_REPAIR_SETUP) ? "on" : "off"}]), slew and capacitance\
+  $::env(ECO_ELECTRICAL_MARGIN)%"
 if {!$repaired} {
-  puts $record "no setup, hold, slew or capacitance miss: the outputs are copies of the start database"
+  puts $record "nothing short of its margin: the outputs are copies of the start database"
 }
 set left {}
 foreach {corner side check} {slow max setup fast max setup slow min hold fast min hold} {
@@ -341,7 +345,7 @@ if {$route_violations > 0 || $antenna_violations > 0} {
   error "eco: $route_violations route and $antenna_violations antenna violations left"
 }
 if {$repaired} {
-  exec touch $results/eco_changed
+  close [open $results/eco_changed w]
 } else {
   file delete $results/eco_changed
 }

@@ -13,6 +13,9 @@ ECO_LANE_HOLD_MARGIN ?= 5
 ECO_TOP_SETUP_MARGIN ?= 5
 ECO_LANE_SETUP_MARGIN ?= 5
 
+# slew and capacitance margin in percent, for the same reason
+ECO_ELECTRICAL_MARGIN ?= 10
+
 ECO_LANE_ROUNDS ?= 1
 ECO_TOP_ROUNDS ?= 1
 
@@ -38,18 +41,19 @@ eco_top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco_settings = RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco ECO_ROUND=$(1) \
   ECO_INPUT=$(abspath $(2)) ECO_FROZEN=$(abspath $(3)) ECO_SDC=$(abspath $(4)) \
   ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(6) ECO_REPAIR_SETUP=$(7) \
-  ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_RECORD=$(abspath $(8))
+  ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_RECORD=$(abspath $(8))
 
 eco_previous = $(if $(filter 1,$(1)),$(2),$(3)/round$(shell expr $(1) - 1).odb)
 
 .PHONY: top-eco-a lane-eco-b top-eco-b eco-b
 
-# finish ECO of the routed top: hold, slew and capacitance at the revision's own period
+# finish ECO of the routed top: setup, hold, slew and capacitance at the revision's own period
+# Setup is repaired too, since detailed routing left scan-out feeds 5 ps short in top-a-route-2.
 # An unchanged database keeps its GDS, so the copy is exact.
 ECO_FINISH_RESULTS = $(TOP_WORK)/orfs/results/asap7/daffodil_dec/eco
 $(TOP_WORK)/final.odb: $(TOP_WORK)/finish.odb $(ECO_SCRIPT)
 	$(call eco_top_orfs,$(TOP_REV),$(TOP_LANE_VIEWS)) FLOW_VARIANT=eco run \
-	  $(call eco_settings,eco,$<,$<,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),0,$(TOP_WORK)/eco.txt)
+	  $(call eco_settings,eco,$<,$<,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(TOP_WORK)/eco.txt)
 	if test -f $(ECO_FINISH_RESULTS)/eco_changed; then \
 	  $(call eco_top_orfs,$(TOP_REV),$(TOP_LANE_VIEWS)) FLOW_VARIANT=eco do-gds && \
 	  cp -p $(ECO_FINISH_RESULTS)/6_final.gds $(TOP_WORK)/final.gds; \
@@ -62,8 +66,11 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/finish.odb $(ECO_SCRIPT)
 top-eco-a: $(ECO_TOP_A)/final.odb
 
 # revision B: rounds on the lane master, then on the top against the lane's new views
+# The revision A databases are frozen, so a round never asks make to rebuild them: their chain of
+# flow stages would otherwise run again whenever a script or constraint of that flow is newer.
 define eco_lane_round
-$(ECO_LANE_B)/round$(1).odb: $(2) $(ECO_SCRIPT)
+$(ECO_LANE_B)/round$(1).odb: $(filter-out $(ECO_LANE_A)/final.odb,$(2)) $(ECO_SCRIPT)
+	test -f $(2)
 	$(call eco_lane_orfs,b) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_LANE_A)/final.odb,constraints/dec_lane.sdc,$(ECO_LANE_HOLD_MARGIN),$(ECO_LANE_SETUP_MARGIN),1,$(ECO_LANE_B)/round$(1).txt)
 	cp -p $(ECO_LANE_RESULTS)/round$(1)/6_final.odb $$@
@@ -86,7 +93,8 @@ $(ECO_LANE_B)/final.odb: $(ECO_LANE_B)/$(ECO_LANE_LAST).odb
 lane-eco-b: $(ECO_LANE_B)/final.odb
 
 define eco_top_round
-$(ECO_TOP_B)/round$(1).odb: $(2) $(ECO_LANE_B)/final.odb $(ECO_SCRIPT)
+$(ECO_TOP_B)/round$(1).odb: $(filter-out $(ECO_TOP_A)/final.odb,$(2)) $(ECO_LANE_B)/final.odb $(ECO_SCRIPT)
+	test -f $(2)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt)
 	cp -p $(ECO_TOP_RESULTS)/round$(1)/6_final.odb $$@

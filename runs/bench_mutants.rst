@@ -479,3 +479,165 @@ The mutants ran before the wording of the store message was last changed,
 and the final bench was run again in both configurations. Coverage, the
 lane's mutant draw and gate-level simulation were not run with the new
 vectors.
+
+Equivalence checks of the lane survivors (lane-equiv-a-1)
+---------------------------------------------------------
+
+Numbers 1, 8 and 97 of the lane draw were checked against the lane RTL by a
+formal equivalence run instead of a test. Each mutant is written as a patch
+of one line in scripts/mutant_equiv, made exactly as mutants.csv of
+build/signoff/mut-lane2 describes it, and applied to a copy of rtl/ under
+build/h-mutants. ``make mutant-equiv`` (fragment flow/mutant_equiv.mk) runs
+scripts/mutant_equiv/run.sh on the three cases, one after another on one
+thread. The runs below called run.sh directly with the same arguments, since
+the fragment is not yet included in the Makefile.
+
+=====  ================================  ===========================================================
+No.    Patch                             Change
+=====  ================================  ===========================================================
+1      ``lane1_array_gate.patch``        rtl/uf_control.sv:274, clock gate enable of the node array
+                                         ``step_start | array_busy`` becomes ``1'b0 | array_busy``
+8      ``lane8_ingress_access.patch``    rtl/lane_ingress.sv:104, ``access`` becomes ``1'b1``
+97     ``lane97_even_enable.patch``      rtl/lane_ingress.sv:107, ``even_enable`` becomes
+                                         ``load_even_enable | 1'b1``
+=====  ================================  ===========================================================
+
+Method
+~~~~~~
+
+The original and the mutated lane are read by ``read_slang`` and flattened.
+The node array's clock gate is modelled as a latch and an AND
+(``icg_model.sv``), and ``formalff -declockgate`` turns the gated registers
+into registers on ``clk`` with the gate's enable. Only registers and ports
+keep their names. ``equiv_make`` matches them by name, and every matched bit
+becomes a cut point (``cut_point.v``). It is compared in every cycle, and the
+logic after it in both copies reads the original's value, so a difference is
+reported at the first matched register that it reaches. Registers that a
+mutant is expected to change are left unmatched (``CASE.unmatched``) and exist
+twice.
+
+The SRAM contents are left out (``sram_models.sv``). A read returns a free
+value that both copies share, and the address, write strobe and write word of
+each SRAM are compared in every cycle. Equal writes keep equal contents, and
+equal addresses make a read of both copies in one cycle return one word, so the
+check holds for every content, although it never uses what was written.
+
+Both copies start in one arbitrary state. ``write_aiger -zinit`` gives every
+register an input for its first value, and ``tie_init.py`` joins each input of
+the mutant to the original's input of the same register. The lane's reset
+register starts asserted and ``rst_n`` is low in the first cycle
+(``harness.sv``). After that every input is free except for the rules of the
+lane ports in the design specification (Lane ports): at most four records in
+flight, a word credit only for a word that has left, and no record or step
+while the reset is seen.
+
+abc then runs ``bmc3`` for 12 cycles to look for a counterexample, which is
+replayed in Yosys into a VCD and printed as a table. Without one, the proof
+is ``&scorr``, gate-level abstraction (``&gla``, 600 s) and ``pdr``. Only
+``Property proved`` counts as a proof. A counterexample of the abstraction, a
+time-out or any other end is a failure. The bounded mode runs ``bmc3`` to a
+stated depth instead, and passes only when abc reports that depth.
+
+Results
+~~~~~~~
+
+=====  ================================  ==================================  =======
+No.    Unmatched registers               Verdict                             Time
+=====  ================================  ==================================  =======
+97     ``rd_out`` of both record         proved, unbounded from reset        730 s
+       SRAMs, ``even_data``,
+       ``odd_data`` and ``held`` of
+       the loader
+8      the same five                     proved, unbounded from reset        759 s
+1      all 1,344 of ``uf_array``,        no unbounded proof, no difference   1,038 s
+       ``change_all``, ``odd_all``       in the first 24 cycles from reset
+=====  ================================  ==================================  =======
+
+Of the 1,417 registers of the lane, numbers 8 and 97 leave 5 unmatched and
+compare 4,286 bits a cycle (registers, ports and SRAM pins). The times are the
+whole run of each case, and about 600 s of each proof is the abstraction. The
+closing lines::
+
+    mutant-equiv: lane97_even_enable: No output asserted in 12 frames. Resource limit reached (conf limit 0). Time =    44.37 sec
+    mutant-equiv: lane97_even_enable: Invariant F[15] : 3404 clauses with 0 flops (out of 733) (cex = 0, ave = 7.93)
+    mutant-equiv: lane97_even_enable: Property proved.  Time =    19.18 sec
+    mutant-equiv: lane97_even_enable: PROVED, 730 s
+    mutant-equiv: lane8_ingress_access: No output asserted in 12 frames. Resource limit reached (conf limit 0). Time =    19.39 sec
+    mutant-equiv: lane8_ingress_access: Invariant F[15] : 9728 clauses with 0 flops (out of 930) (cex = 0, ave = 11.08)
+    mutant-equiv: lane8_ingress_access: Property proved.  Time =    71.76 sec
+    mutant-equiv: lane8_ingress_access: PROVED, 759 s
+    mutant-equiv: lane1_array_gate: No output asserted in 24 frames. Resource limit reached (conf limit 0). Time =   974.80 sec
+    mutant-equiv: lane1_array_gate: BOUNDED (24 cycles from reset, not a full proof), 1038 s
+
+The "conf limit 0" lines are abc's normal end of a run that reached its frame
+count. In an earlier run of the same method (build/h-mutants/early-runs), ``pdr``
+on the full model of number 8 without abstraction (4,598 registers after
+``&scorr``) had not closed after 36 minutes and was stopped.
+
+Numbers 8 and 97 are therefore equivalent to the RTL at the lane's ports, from
+reset, for every input that keeps to the port rules and for every SRAM
+content. This holds only under the record credit rule. A first run without it
+found a counterexample to number 97 in 10 cycles
+(build/h-mutants/early-runs). The run sent a fifth record while four were in
+flight, the FIFO's tail wrote over its head between a late flag's read and
+its write-back, and the write-back then took the even bank's read register,
+which only the mutant had loaded since. The record written to
+the store differed in bits 0, 41, 44, 46, 47 and 48. The top never sends that
+fifth record, so the argument above stands, with that rule added.
+
+Number 1 is not proved. With every register matched, the run fails in cycle 1
+(build/h-mutants/match-all). In the reset cycle the power-up state holds a
+step count of 16 and ``phase`` IDLE, so ``step_start`` is high and opens the
+original's array clock, and a power-up ``ld_shift`` loads ``grown`` into the
+space edges of rows 0 and 1. The mutant's array keeps its state::
+
+    cycle                                              0 1 2
+    u_miter.u_array.row[0].space[0].u_edge.grown_gold  0 1 1
+    u_miter.u_array.row[0].space[0].u_edge.grown_gate  0 0 0
+
+This is the edge that number 1 removes at every step start, so the array's
+registers cannot be matched. With them unmatched, ``pdr`` without abstraction
+had not closed after 26 minutes (build/h-mutants/early-runs). With abstraction (``MUTANT_EQUIV_MODE=prove``,
+build/h-mutants/prove-attempt, 715 s) ``pdr`` returned a counterexample of the
+abstraction in cycle 18, which the concrete model does not have, since
+``bmc3`` finds none in 24 cycles. An unbounded proof would need an invariant
+that relates the two arrays in the cycle after a step start, which neither
+engine found.
+
+The bounded check covers every input sequence for 24 cycles from reset
+(cycles 0 to 23). A step can start in cycle 4 at the earliest, after a
+``seq_step`` in cycle 2. Its load ends in cycle 12, INIT is cycle 13, and the
+earliest ends of ROOT and UP, where ``change_all`` is read, are cycles 17 and
+21, all within the bound. The array state after the missing edge is
+therefore checked through those reads. The end of
+DOWN (cycle 25, where ``odd_all`` is read), PEEL and the commit of the first
+step, any second step and a step that follows a PEEL forced at the cap (cycle
+1,233) lie beyond it and are not checked. A run to 28 cycles
+(build/h-mutants/bounded28) found no difference in 26 cycles but stopped at
+its limit of 7,200 s, and counts as failed. Number 1 stays a survivor, argued
+as above and checked to 24 cycles.
+
+The check was seen to fail on a bad input, ``bad_fence_compare.patch``, which
+inverts the comparison that lets the step fence count down
+(``pop & (fence == 3'd0)`` for ``pop & (fence != 3'd0)`` in
+rtl/lane_ingress.sv:123). ``scripts/mutant_equiv/run.sh bad_fence_compare``,
+which is what ``make mutant-equiv MUTANT_EQUIV_CASES=bad_fence_compare`` runs,
+failed in 37 s. A record and a step enter in cycle 2, the fence takes 1 in
+cycle 4 and the record's write pops it. The original counts down to 0 and the
+bad input keeps 1 (inputs that stayed 0 are left out of the table)::
+
+    mutant-equiv: bad_fence_compare: Output 3021 of miter "joined" was asserted in frame 5. Time =     1.91 sec
+    mutant-equiv: bad_fence_compare: unequal signals: u_ingress.fence[0]
+    cycle                        0 1 2 3 4 5 6
+    u_miter.rec_valid            0 0 1 0 0 0 0
+    u_miter.seq_step             0 0 1 0 0 0 0
+    u_miter.u_ingress.fence_gold 0 0 0 0 1 0 0
+    u_miter.u_ingress.fence_gate 0 0 0 0 1 1 1
+    mutant-equiv: bad_fence_compare: FAIL (counterexample), 37 s
+
+Some things are not checked. The SRAM models' own read and write behaviour is
+not used, because the contents are left out. ``scan_en`` and ``test_mode`` are
+free inputs, but the RTL has no scan chains, so shift is not covered. The
+proofs are of the RTL as Yosys reads it with ``read_slang``, not of a netlist.
+The signoff tool's mutants check was not run again, so its figures above are
+unchanged and numbers 1, 8 and 97 still count there as survivors.

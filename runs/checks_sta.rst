@@ -203,3 +203,50 @@ added. The hold miss at FF is the one that sign-off also reports at the top
 registers are clocked from 428 to 475 ps at SS and each lane's from about
 460 to 505 ps, so the spread of 77 ps is mostly between the top and the
 lanes.
+
+Gated registers in shift without edited Liberty
+-----------------------------------------------
+
+The flat sessions now read the kit's sequential libraries where they lie. To
+keep the registers behind the clock gates timed in ``shift``, each session
+sets ``SE`` to 0 at the ``ICG`` cells alone after reading the SDC
+(scripts/flat_timing.tcl). With ``ENA`` free, the gate passes the clock
+through the same arc as when ``SE`` holds it open. The bad input is the one
+recorded above: with the kit's libraries and no such constraint, 29,528
+registers had no clock in ``shift``. On top-a-route-2 with the constraint,
+both ``shift`` sessions report ``registers without a clock: 0``. In a lane
+session of its own (the lane's final netlist, no parasitics), the same
+constraint took the unclocked count from 3,458 to 0.
+
+Link ports against the neighbours (port-check)
+----------------------------------------------
+
+``make port-check`` summarizes ``port_SS.rpt`` and ``port_FF.rpt``, which the
+flat ``func`` sessions write after the insertion check. The session adds a
+virtual clock ``clk_outside`` with the period of ``clk`` and a latency of
+595 ps at SS, and at FF 595 ps times the ratio of this die's insertion delay
+at FF to that at SS (read from ``clock_SS.rpt``, so the FF session waits for
+the SS one). The link budgets of the specification are added against it with
+``-add_delay`` (the budgets against the mean arrival cannot be replaced, since
+they carry a reference pin), and the paths launched or captured by
+``clk_outside`` are sorted to their link by port. A link without such a path
+fails the session.
+
+On top-a-route-1 (checks-sta-3, the bad input) the check fails at both
+corners; runs/top_closure_a.rst gives its table. On top-a-route-2, after the
+climb's two stages and the flow's 60 ps link margins (checks-sta-4)::
+
+    SS  ports  setup    26.9 ps  hold   -18.3 ps  outside latency 595.0 ps  FAIL
+    FF  ports  setup   218.2 ps  hold   -40.4 ps  outside latency 377.8 ps  FAIL
+
+The same run gave::
+
+    func  SS  setup    -59.2 ps  hold     29.5 ps  FAIL
+    func  FF  setup     92.5 ps  hold      9.3 ps  PASS
+    shift SS  setup   4424.5 ps  hold     29.5 ps  PASS
+    shift FF  setup   4572.5 ps  hold      9.3 ps  PASS
+    SS  insertion  534.7 ps (at most 595)  skew   75.7 ps (at most 100)  PASS
+    FF  insertion  339.5 ps (at most 595)  skew   55.0 ps (at most 100)  PASS
+
+Both remaining misses had a cause in the flow, which top-a-route-3 addresses
+(runs/top_closure_a.rst).

@@ -28,6 +28,11 @@ top-a-route-1              8       GDS        +31 (A)     0        -6.3    0    
 top-a-route-1-signoff      8       sign-off   +9.4 (A)    0        -7.65   0         0    2,933        top_route_a.rst
 checks-sta-2               8       flat       -41.6 (A)   -58.7    -7.7    -         -    -            checks_sta.rst
 checks-sim-2               8       netlist    -           -        -       -         -    -            checks_sim.rst
+function-a-6/7             8       RTL        -           -        -       -         -    -            bench_mutants.rst
+checks-sim-3               8       netlist    -           -        -       -         -    -            checks_sim.rst
+checks-sta-3               8       flat       -40.7 (A)   -        -55.8   -         -    -            top_closure_a.rst
+top-a-route-2              8       sign-off   -5.0 (A)    -6.0     +9.3    0         0    2,907        top_closure_a.rst
+checks-sta-4               8       flat       -59.2 (A)   -59.2    -40.4   -         -    -            checks_sta.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -38,3 +43,7 @@ the second against the lane's views, so their figures are estimates. Both
 routers ended with no markers. The row top-a-route-1-signoff is sign-off's
 whole run on the second layout, and checks-sta-2 is flat timing over both
 levels' whole runs, with its worst setup and hold over both modes.
+checks-sta-3 is the flat port check on top-a-route-1, whose hold column is
+the worst link output hold, and checks-sta-4 the flat checks on top-a-route-2
+with the port check's worst hold. top-a-route-2 is sign-off's whole run of
+the first rebuild, at the revision A period.

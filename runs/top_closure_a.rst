@@ -107,3 +107,40 @@ stages, which lift every register of the die by about 55 ps at SS and leave
 the latest register under the 595 ps cap, and the flow repairs the links
 with 60 ps more input delay and 60 ps of output hold than sign-off's budgets
 (constraints/daffodil_dec.sdc, flow mode only).
+
+First rebuild (top-a-route-2)
+-----------------------------
+
+The top was built again from its placement with the fixes above (8 threads:
+tree 5 min, detailed route 57 min to 0 violations, global route with no
+overflow) and judged whole by sign-off. 28 checks passed, among them clocks,
+electrical, levels (against lane-a-route-3), DRC (0 judged, 52 min) and LVS.
+It failed on two counts::
+
+  FAIL  slack        35 of 36 items passed
+  FAIL  record       16 of 18 items passed
+
+The record miss is the new throughput figure (320 against the recorded 13.5)
+and the wire length, which a run with ``--record`` renews. The slack miss is
+setup at SS, -5.0 ps from ``u_lane4/scan_out[3]`` to ``scan_out[19]`` and
+-1.0 ps on ``scan_out[0]``: the feeds from the lanes' scan outputs to the
+south pins, which detailed routing left a few ps short of global route's
+estimate. Hold now passes at both corners (+9.3 ps at FF), with 629 hold
+buffers in place of 2,204.
+
+Flat timing and the port check on the same run (checks-sta-4, in
+runs/checks_sta.rst) showed two more causes:
+
+* ``scan_in[13]`` reached ``u_lane3`` through one BUFx16f and 307 ps of wire
+  (-59.2 ps flat at SS). After the tree the feed had two repeaters; timing
+  repair's buffer removal took them off, since the top's view of the lane
+  passed the path. The flow now sets ``SKIP_BUFFER_REMOVAL``, and in flow mode
+  the scan inputs carry 100 ps and the scan outputs 30 ps more delay than
+  their budget, the difference seen between the flat view and the top's.
+* The links still missed output hold by 18.3 ps at SS and 40.4 ps at FF. The
+  neighbours' registers are about 100 ps after this die's mean arrival at SS
+  and 70 ps at FF, more than the 60 ps of output hold that the flow gave. It
+  now gives 110 ps.
+
+The finish ECO repairs setup too, to its 5 ps margin, and repairs whatever
+is short of its margin rather than only what fails.

@@ -61,6 +61,10 @@ export SETUP_SLACK_MARGIN = 10
 # reached 411 ps of slew against 320 in sign-off's extraction (top-a-route-1), so it keeps a fifth in hand.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Timing repair keeps the repeaters of long feeds. Its buffer removal took both repeaters off the
+# 250 um feed from scan_in[13] to lane 3, which the top's view of the lane passed and the flat view
+# missed by 59 ps (top-a-route-2).
+export SKIP_BUFFER_REMOVAL = 1
 
 # clock tree
 # the trunk is placed by script and the tree builder grows only the local trees under its taps

@@ -14,15 +14,15 @@ The routed lane at `WINDOW_ROUNDS` = 8, metal layers M2 to M6, with the two
 record SRAMs at the south-west and the correction RAM at the south-east (run
 lane-a-route-1).
 
-**Status: not signed off.** RTL freeze is declared (below). Both levels are
-routed to GDS and judged whole by `signoff` in both modes. The lane is signed
-off: its whole run gives SIGNOFF PASS (run lane-a-route-3, layout from
-commit `a45b60f`). The top
-(run top-a-route-1, layout from commit `65d4435`) misses hold by 7.65 ps on
-five endpoints and is open on two slew items and on `levels`, each listed in
-signoff/pending with its figure. `make signoff` chains these runs but has not
-been run end to end from a clean checkout. Each figure below names its run
-(runs/index.rst).
+**Status: not signed off.** The lane is signed off (SIGNOFF PASS,
+lane-a-route-3). The top was rebuilt with the closure fixes of
+runs/top_closure_a.rst (top-a-route-3, flow of commit `7b43572` plus the
+constraint and ECO settings of the next commit): after its finish ECO,
+sign-off's timing groups all pass (setup +19.8 ps at SS, hold +4.5 ps,
+slew, capacitance and clock slew clean), in a run limited to parasitics and
+timing. Its whole run, flat timing, the port check and a clean `make signoff`
+have not run on it; the earlier rebuild (top-a-route-2) passed 28 checks of
+its whole run, DRC and LVS among them. Open items are in signoff/pending.
 
 ## RTL freeze
 
