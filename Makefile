@@ -8,7 +8,8 @@ include flow/daffodil_dec.mk
 include flow/checks_sta.mk
 include flow/checks_sim.mk
 
-.PHONY: all ci ci-function ci-flow model-test cases function-top function-lane early-lane early-top signoff signoff-lane signoff-top
+.PHONY: all ci ci-function ci-flow model-test cases function-top function-lane early-lane early-top signoff signoff-a signoff-b \
+  signoff-lane signoff-top signoff-lane-b signoff-top-b release
 
 all: lane-place top-floorplan
 
@@ -48,8 +49,33 @@ signoff-lane: lane-views
 signoff-top: top-final signoff-lane
 	-signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-full
 
-signoff: signoff-top
+signoff-a: signoff-top
 	$(MAKE) -k checks-sta four-state scan-flush lane-check
+
+# revision B: ECO rounds on the frozen revision A databases, then the same runs and checks at 1.0 ns
+signoff-lane-b: lane-eco-b signoff-lane
+	-signoff run signoff/dec_lane_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/lane-b-full
+
+signoff-top-b: top-eco-b signoff-lane-b signoff-top
+	-signoff run signoff/daffodil_dec_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-b-full
+
+REV_B_CHECKS = CHECKS_REV=b CHECKS_STA=$(BUILD)/checks/sta-b CHECKS_SIM_REV=b CHECKS_SIM=$(BUILD)/checks-b \
+  LANE_SIGNOFF=$(BUILD)/signoff/lane-b-full TOP_SIGNOFF=$(BUILD)/signoff/top-b-full
+
+signoff-b: signoff-top-b
+	$(MAKE) -k checks-sta four-state-lane-final four-state-top-final scan-flush $(REV_B_CHECKS)
+
+# revision A first, since revision B starts from its final databases
+signoff:
+	$(MAKE) -k signoff-a
+	$(MAKE) -k signoff-b
+
+# the release bars on every level of both revisions, after a whole make signoff
+release:
+	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/lane-release
+	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/top-release
+	signoff run signoff/dec_lane_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/lane-b-release
+	signoff run signoff/daffodil_dec_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/top-b-release
 include flow/handoff.mk
 include flow/eco.mk
 include flow/mutant_equiv.mk

@@ -464,17 +464,33 @@ therefore also held against outside registers clocked at 595 ps at SS. At FF
 the outside registers are taken at 595 ps scaled by the ratio of this die's
 own insertion delay at FF to that at SS (379 ps for the tree of top-a-route-1).
 The flow repairs the links against them with 60 ps more input delay on
-``rec_valid``, ``rec_data`` and ``corr_ready`` and 60 ps of output hold on
+``rec_valid``, ``rec_data`` and ``corr_ready`` and 110 ps of output hold on
 ``rec_ready`` and the ``corr_`` outputs, which sign-off's budgets do not
-carry. The project's flat port check measures both corners.
+carry. The output hold was 60 ps in top-a-route-2, where the port check
+still missed output hold by 40.4 ps at FF, and is 110 ps since.
+The project's flat port check measures both corners.
 
 The scan ports have no budget of their own in ``func``, so they carry half the
 period there like every other port. A top scan port that feeds a lane chain
 has no register between its pin and the lane, so its half period, the route
 to the lane and the lane's path to its first chain flop add up in the flat
-view. The top buffers these routes every 80 um, and the flat timing check
-holds the sum to the period. The lane's own 35% budget on its scan inputs
-only sizes its internal path and its hold repair.
+view. The budget is settled across the two levels as follows.
+
+=====================  ===============================================
+Part of the period     Budget at SS
+=====================  ===============================================
+outside the die        half the period (520.8 ps at revision A)
+top feed to the lane   the rest, less the lane's share
+lane pin to first flop 35% of the period in the lane's own sign-off
+=====================  ===============================================
+
+The lane's 35% only sizes its internal path and its hold repair, and its own
+sign-off holds it. The top's view of the lane times the feed against the
+lane's Liberty arc, which read about 100 ps faster than the flat view of the
+same path (top-a-route-2), so the flow repairs the scan-in feeds with 100 ps
+more input delay and the scan-out feeds with 30 ps more output delay, and
+buffers their routes every 80 um. Sign-off runs without these leads. The flat
+timing check holds the sum to the period.
 
 Floorplan
 ---------
