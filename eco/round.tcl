@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set round $::env(ECO_ROUND)
+set ::eco_extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 set results $::env(RESULTS_DIR)
 set started [clock seconds]
 set step_started $started
@@ -86,9 +87,14 @@ proc timing_summary {} {
   return $summary
 }
 
-proc extract_and_annotate {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# The extractor rewrites every wire of the block it reads in its own order, and the DEF of such a
+# block streams to a GDS that lacks tens of thousands of its wires and vias (54,497 in the lane at revision B).
+# Each database is therefore extracted in a session of its own, and the round's block never is.
+proc extract_and_annotate {odb spef} {
+  set ::env(ECO_EXTRACT_DB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_extract_script >@ stdout 2>@ stderr
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -109,8 +115,7 @@ step_done read
 # parasitics before the constraints
 # The port budgets are set from the registers' mean clock arrival when the SDC is read, so the
 # parasitics must be in place first, as in sign-off.
-define_process_corner -ext_model_index 0 X
-extract_and_annotate $results/6_start.spef
+extract_and_annotate $::env(ECO_INPUT) $results/6_start.spef
 step_done extract
 
 # constraints in the flow's mode
@@ -239,7 +244,8 @@ if {$repaired} {
   check_placement
   step_done fill
 
-  extract_and_annotate $results/6_final.spef
+  write_db $results/6_final.odb
+  extract_and_annotate $results/6_final.odb $results/6_final.spef
   step_done extract_after
 } else {
   puts "eco: nothing short of its margin at either corner, so the database is kept as it was"
@@ -265,9 +271,7 @@ if {$repaired} {
 }
 
 # outputs
-if {$repaired} {
-  write_db $results/6_final.odb
-} else {
+if {!$repaired} {
   file copy -force $::env(ECO_INPUT) $results/6_final.odb
 }
 write_verilog -remove_cells [find_physical_only_masters] $results/6_final.v

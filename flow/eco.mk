@@ -61,11 +61,13 @@ $(TOP_WORK)/final.odb: $(TOP_WORK)/finish.odb $(ECO_SCRIPT)
 	  cp -p $(TOP_WORK)/finish.gds $(TOP_WORK)/final.gds; \
 	fi
 	cp -p $(ECO_FINISH_RESULTS)/6_final.v $(TOP_WORK)/final.v
-	cp -p $(ECO_FINISH_RESULTS)/6_final.odb $@
+	cp $(ECO_FINISH_RESULTS)/6_final.odb $@
 
 top-eco-a: $(ECO_TOP_A)/final.odb
 
 # revision B: rounds on the lane master, then on the top against the lane's new views
+# A round that changes nothing copies its start database, so each stage's database is copied with the
+# time of its own step, not that of the file it came from.
 # The revision A databases are frozen, so a round never asks make to rebuild them: their chain of
 # flow stages would otherwise run again whenever a script or constraint of that flow is newer.
 define eco_lane_round
@@ -73,7 +75,7 @@ $(ECO_LANE_B)/round$(1).odb: $(filter-out $(ECO_LANE_A)/final.odb,$(2)) $(ECO_SC
 	test -f $(2)
 	$(call eco_lane_orfs,b) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_LANE_A)/final.odb,constraints/dec_lane.sdc,$(ECO_LANE_HOLD_MARGIN),$(ECO_LANE_SETUP_MARGIN),1,$(ECO_LANE_B)/round$(1).txt)
-	cp -p $(ECO_LANE_RESULTS)/round$(1)/6_final.odb $$@
+	cp $(ECO_LANE_RESULTS)/round$(1)/6_final.odb $$@
 endef
 $(foreach round,$(shell seq 1 $(ECO_LANE_ROUNDS)),$(eval $(call eco_lane_round,$(round),$(call eco_previous,$(round),$(ECO_LANE_A)/final.odb,$(ECO_LANE_B)))))
 
@@ -88,7 +90,7 @@ $(ECO_LANE_B)/final.odb: $(ECO_LANE_B)/$(ECO_LANE_LAST).odb
 	$(foreach corner,$(LANE_VIEW_CORNERS),$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run \
 	  RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) VIEW_CORNER=$(corner) LANE_VIEW_DIR=$(abspath $(ECO_LANE_B)) \
 	  RUN_LOG_NAME_STEM=view_$(corner) &&) true
-	cp -p $< $@
+	cp $< $@
 
 lane-eco-b: $(ECO_LANE_B)/final.odb
 
@@ -97,7 +99,7 @@ $(ECO_TOP_B)/round$(1).odb: $(filter-out $(ECO_TOP_A)/final.odb,$(2)) $(ECO_LANE
 	test -f $(2)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt)
-	cp -p $(ECO_TOP_RESULTS)/round$(1)/6_final.odb $$@
+	cp $(ECO_TOP_RESULTS)/round$(1)/6_final.odb $$@
 endef
 $(foreach round,$(shell seq 1 $(ECO_TOP_ROUNDS)),$(eval $(call eco_top_round,$(round),$(call eco_previous,$(round),$(ECO_TOP_A)/final.odb,$(ECO_TOP_B)))))
 
@@ -106,7 +108,7 @@ $(ECO_TOP_B)/final.odb: $(ECO_TOP_B)/$(ECO_TOP_LAST).odb
 	cp -p $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.gds $(ECO_TOP_B)/final.gds
 	cp -p $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.v $(ECO_TOP_B)/final.v
 	cp -p $(ECO_TOP_A)/synth.v $(ECO_TOP_B)/synth.v
-	cp -p $< $@
+	cp $< $@
 
 top-eco-b: $(ECO_TOP_B)/final.odb
 
