@@ -164,7 +164,9 @@ if {$repaired} {
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
   }
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,buffer" \
+    # Rebuffering stopped the top's finish round with RSZ-0074 on a net of its own new buffer, whose
+    # incremental global route reached one of its two pins, so setup is mended by Vt and size alone.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup" \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
   }
   # The hold margin covers the wires of the new buffers, which are estimated until they are routed.
