@@ -106,6 +106,16 @@ set_input_delay {*}$apb_outside -min 0 [get_ports scan_in[34]]
 set_output_delay {*}$apb_outside -max $apb_half [get_ports scan_out[34]]
 set_output_delay {*}$apb_outside -min 0 [get_ports scan_out[34]]
 
+# scan ports in func
+# scan_en and test_mode are held at 0 in func, so no register takes scan_in, and the tester samples
+# scan_out only in shift, which times these ports at the shift clock. Their setup is not timed in func,
+# and their hold is. Sign-off's equivalence run proves at scan_en = 0 that every register of the final
+# netlists takes the RTL's next state, and the RTL reads no scan_in.
+if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # test controls in the flow
 # they are timed from clk alone, and the crossing bounds below cover their paths into the apb domain
 if {![info exists ::env(SIGNOFF_MODE)]} {
