@@ -74,8 +74,10 @@ scheme = "qualified"
 from = ["u_core_regs.acknowledge_rdata"]
 reason = "held from the acknowledge until the request falls, and taken by the APB side only on the synchronized acknowledge"
 
-# chip bump array over the die (doc/plan.rst, Power grid), written by flow/daffodil_dec/bumps.tcl
+# chip bump array over the die (doc/plan.rst, Power grid), written by flow/daffodil_dec/bumps.tcl, and
+# the workload at revision B's period, which the bench takes ahead of the one that sign-off appends
 [power]
+workload = "test=workload +period_ns=1.0"
 sources.VDD = [
   ["M9", 10.656, 15.600],
   ["M9", 10.656, 21.600],
