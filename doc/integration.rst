@@ -256,15 +256,15 @@ Ports                              Clock     ``func``       ``shift``      Load
 APB inputs                         apb_clk   5 ns in        5 ns in
 ``apb_prdata``, ``apb_pready``,    apb_clk   5 ns out       5 ns out       5 fF
 ``apb_pslverr``
-``scan_in``, ``scan_out`` but 34   clk       half period    5 ns           5 fF
+``scan_in``, ``scan_out`` but 34   clk       hold only      5 ns           5 fF
 ``scan_in[34]``, ``scan_out[34]``  apb_clk   5 ns           5 ns           5 fF
 =================================  ========  =============  =============  ======
 
 A budget of 400 ps in means that the data may arrive up to 400 ps after the
 clock edge at the block's mean register arrival. A budget of 500 ps out means
 that the outside needs the data 500 ps before the next edge. In ``func`` the
-scan ports have half the ``clk`` period (520.8 ps at A, 500 ps at B) and are
-not used.
+scan ports are not used: no register takes ``scan_in`` while ``scan_en`` is
+0, so only their hold is timed there.
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous. Their paths are bounded by the
 shorter clock period (1.04167 ns at A, 1.000 ns at B, 10 ns in ``shift``)
@@ -347,13 +347,11 @@ way, with the lanes inside it timed by their Liberty.
 
 The top's sign-off times the lanes only through their Liberty. The lane's
 ports keep 35% of the period on each side, and the two budgets meet on the
-spine relay registers. The project's own flat timing (checks-sta-2) reads the
-top's and the lane's final netlists and parasitics together and found
--41.6 ps of setup on two ``scan_in`` paths into ``u_lane4`` at SS in
-``func``, where the two levels' port budgets add, and the fast-corner hold
-miss of -7.7 ps that the top's sign-off also reports. For chip timing, the
-flat form is preferred: read both netlists, link ``daffodil_dec``, read the
-top's SPEF and the lane's SPEF once for each instance with ``-path u_laneN``.
+spine relay registers. The scan feeds have no relay, so their setup is timed
+in ``shift`` only. The project's own flat timing reads the top's and the
+lane's final netlists and parasitics together, and is the preferred form for
+chip timing: read both netlists, link ``daffodil_dec``, read the top's SPEF
+and the lane's SPEF once for each instance with ``-path u_laneN``.
 
 Hand-off views
 --------------

@@ -470,27 +470,19 @@ carry. The output hold was 60 ps in top-a-route-2, where the port check
 still missed output hold by 40.4 ps at FF, and is 110 ps since.
 The project's flat port check measures both corners.
 
-The scan ports have no budget of their own in ``func``, so they carry half the
-period there like every other port. A top scan port that feeds a lane chain
-has no register between its pin and the lane, so its half period, the route
-to the lane and the lane's path to its first chain flop add up in the flat
-view. The budget is settled across the two levels as follows.
-
-=====================  ===============================================
-Part of the period     Budget at SS
-=====================  ===============================================
-outside the die        half the period (520.8 ps at revision A)
-top feed to the lane   the rest, less the lane's share
-lane pin to first flop 35% of the period in the lane's own sign-off
-=====================  ===============================================
-
-The lane's 35% only sizes its internal path and its hold repair, and its own
-sign-off holds it. The top's view of the lane times the feed against the
-lane's Liberty arc, which read about 100 ps faster than the flat view of the
-same path (top-a-route-2), so the flow repairs the scan-in feeds with 100 ps
-more input delay and the scan-out feeds with 30 ps more output delay, and
-buffers their routes every 80 um. Sign-off runs without these leads. The flat
-timing check holds the sum to the period.
+The scan ports carry data only in ``shift``, where they are timed at the
+10 ns shift clock with 5 ns each way. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0, so no register takes ``scan_in`` and the tester
+does not sample ``scan_out``. Sign-off's ``func`` mode therefore times only
+their hold, and its equivalence run proves at ``scan_en`` = 0 that every
+register of the final netlists takes the RTL's next state, in which no
+``scan_in`` is read. A top scan port that feeds a lane chain has no register
+between its pin and the lane, and before this exception its half period, the
+route and the lane's path to its first chain flop added up in the flat view
+(-59.2 ps in checks-sta-4, on top-a-route-2). The flow still repairs these
+feeds as ``func`` paths, with 100 ps more input delay on the scan-in feeds and
+30 ps more output delay on the scan-out feeds, and buffers their routes every
+80 um, so that the shift paths keep a wide margin.
 
 Floorplan
 ---------

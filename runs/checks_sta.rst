@@ -250,3 +250,13 @@ The same run gave::
 
 Both remaining misses had a cause in the flow, which top-a-route-3 addresses
 (runs/top_closure_a.rst).
+
+Clean run
+---------
+
+On the layouts of the clean make signoff (checks-clean-1, record in
+signoff_clean_a.rst) flat timing passes at every mode and corner, with the
+scan ports' setup no longer timed in ``func``, where ``scan_en`` is held at 0
+(doc/plan.rst, Clocks and timing). Insertion delay and skew pass at both
+corners, the SLVT share passes, and the port check misses input setup by
+17.9 ps at SS on ``corr_ready``.

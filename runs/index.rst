@@ -33,6 +33,11 @@ checks-sim-3               8       netlist    -           -        -       -    
 checks-sta-3               8       flat       -40.7 (A)   -        -55.8   -         -    -            top_closure_a.rst
 top-a-route-2              8       sign-off   -5.0 (A)    -6.0     +9.3    0         0    2,907        top_closure_a.rst
 checks-sta-4               8       flat       -59.2 (A)   -59.2    -40.4   -         -    -            checks_sta.rst
+lane-a-clean-1             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
+lane-b-1                   8       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
+top-a-clean-1              8       sign-off   -11.0       -86.1    +6.7    0         @@D  @@AREA       signoff_clean_a.rst
+checks-clean-1             8       flat       +34.3 (A)   0        +5.8    -         -    -            signoff_clean_a.rst
+top-b-estimate             8       GDS        -11.0       -86.1    -       -         -    -            eco_b.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -47,3 +52,12 @@ checks-sta-3 is the flat port check on top-a-route-1, whose hold column is
 the worst link output hold, and checks-sta-4 the flat checks on top-a-route-2
 with the port check's worst hold. top-a-route-2 is sign-off's whole run of
 the first rebuild, at the revision A period.
+
+lane-a-clean-1 and top-a-clean-1 are the whole runs of the clean make
+signoff (clean-a-1); the top's WNS and TNS at 1.0 ns are those of
+top-b-estimate, and checks-clean-1 gives flat timing at the revision A period
+on those two runs. Further,
+lane-b-1 the lane's whole run at revision B on the same database, timed at
+1.0 ns by sign-off. top-b-estimate is the top of the clean run before its
+finish ECO, timed at 1.0 ns in sign-off's func mode with the flow's
+extraction, with the scan ports' setup not timed in func.

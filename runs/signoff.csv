@@ -16,7 +16,7 @@ daffodil_dec-a,synth_cells,16179
 daffodil_dec-a,timed_endpoints,17342
 daffodil_dec-a,wire_length_um,202881
 dec_lane-a,bench_latency_cycles,110
-dec_lane-a,bench_round_cycles,13.5
+dec_lane-a,bench_round_cycles,320
 dec_lane-a,bench_step_cycles,94
 dec_lane-a,cell_area_um2,5817.96
 dec_lane-a,core_area_um2,13155.1
@@ -30,3 +30,19 @@ dec_lane-a,setup_slack_ns,0.181495
 dec_lane-a,synth_cells,44905
 dec_lane-a,timed_endpoints,16950
 dec_lane-a,wire_length_um,261620
+dec_lane-b,bench_latency_cycles,110
+dec_lane-b,bench_round_cycles,320
+dec_lane-b,bench_step_cycles,94
+dec_lane-b,cell_area_um2,5817.96
+dec_lane-b,cells_changed,0
+dec_lane-b,core_area_um2,13155.1
+dec_lane-b,die_area_um2,13645.9
+dec_lane-b,excepted_endpoints,0
+dec_lane-b,exceptions,1
+dec_lane-b,hold_slack_ns,0.010789
+dec_lane-b,period_ns,1
+dec_lane-b,power_mw,16.4778
+dec_lane-b,setup_slack_ns,0.139825
+dec_lane-b,synth_cells,44905
+dec_lane-b,timed_endpoints,16950
+dec_lane-b,wire_length_um,261620

@@ -144,8 +144,8 @@ jobs, from 7,599 markers after its first pass to none::
 
 .. image:: daffodil_dec_routed.png
 
-The routed top from its GDS, metal layers M2 to M7, with the lanes' own
-layout (scripts/gds_png.py).
+The picture is now the routed top of the later clean run (clean-a-1), from
+its GDS with the lanes' own layout (scripts/gds_png.py).
 
 The GDS holds the lane's own layout. Timing read again as above, with the
 lane's final views:

@@ -70,6 +70,11 @@ from = ["u_apb_regs.request_wdata", "u_apb_regs.request_write", "u_apb_regs.requ
 reason = "held from before the request rises until the acknowledge returns, and sampled by the core only on the synchronized request"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "in func scan_en is held at 0, so no register takes scan_in, and the constraints time its setup in shift only"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.acknowledge_rdata"]
 reason = "held from the acknowledge until the request falls, and taken by the APB side only on the synchronized acknowledge"

@@ -70,6 +70,11 @@ from = ["u_apb_regs.request_wdata", "u_apb_regs.request_write", "u_apb_regs.requ
 reason = "held from before the request rises until the acknowledge returns, and sampled by the core only on the synchronized request"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "in func scan_en is held at 0, so no register takes scan_in, and the constraints time its setup in shift only"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.acknowledge_rdata"]
 reason = "held from the acknowledge until the request falls, and taken by the APB side only on the synchronized acknowledge"
@@ -497,25 +502,25 @@ reason = "the ECO only resizes, swaps Vt and buffers on the routed revision A to
 figure = "period_ns"
 max = 1.0
 
-# 3% of the top's own 19,413 instances (582): the standard cells of
-# build/daffodil_dec/a/final.odb (19,406 logic and 7 tie cells) without the
-# 6,150 taps, 52,916 fill cells and eight lanes, as placed_cells counts them
-# in top-a-route-1; counted again whenever that database is rebuilt
+# 3% of the top's own 18,543 instances (556): the standard cells of
+# build/daffodil_dec/a/final.odb without taps, fill and the eight lanes, as
+# the finish ECO of clean-a-1 counts them; counted again whenever that
+# database is rebuilt
 [[goal]]
 figure = "cells_added"
-max = 582
+max = 556
 
 [[goal]]
 figure = "cells_resized"
-max = 582
+max = 556
 
 [[goal]]
 figure = "cells_moved"
-max = 582
+max = 556
 
 # the specification bounds the changed instances together, so a cell that is
 # both resized and moved counts twice here
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 582
+max = 556

@@ -1,0 +1,119 @@
+Clean sign-off run of revision A (clean-a-1)
+===========================================
+
+``make -j2 signoff`` was started at 15:02 on a fresh clone of commit
+``0f55a3f`` with an empty build folder and an empty ``HOME``, eight threads a
+stage (``LANE_CORES``, ``TOP_CORES``, ``SIGNOFF_CORES`` and ``ECO_CORES`` at 8).
+It rebuilt the lane from RTL to GDS (15:02 to 16:23, of which detailed routing
+took 50 minutes), wrote the lane's abstract and views, and ran the lane's
+whole sign-off (lane-a-clean-1) beside the top's flow. The top went from
+synthesis to a routed database by 19:07. Its detailed route took 2 hours 15
+minutes, on a machine that was also running the revision B lane work and an
+ECO test.
+
+The checkout was moved forward twice while the run went on. Neither change
+touches a stage that had started:
+
+- ``1ecb0ad``, before the top's finish ECO: the round extracts each database
+  in a session of its own (runs/eco_b.rst, Extraction and the GDS of a round).
+- ``3a56710`` and ``174740c``, after the finish ECO stopped with RSZ-0074 (a
+  rebuffered net whose incremental global route reached one of its two pins):
+  setup is mended by Vt swap and sizing only, and sign-off's ``func`` mode no
+  longer times the setup of the scan ports. The flow's own constraints are
+  unchanged by the second, so every layout stage stands. The make was started
+  again at 19:16 on the targets after the lane's sign-off
+  (``make -o signoff-lane signoff-a``), which reran only the finish ECO and
+  what follows it.
+
+Lane (lane-a-clean-1)
+---------------------
+
+``SIGNOFF PASS dec_lane-a: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. The rebuilt lane equals lane-a-route-3 in
+every figure of runs/signoff.csv (44,411 cells, 261,620 um of wire) except
+``bench_round_cycles``, which is now the sustained rate (320 cycles) instead
+of the sparse mean (13.5).
+
+======================================  ===================
+Figure                                  lane-a-clean-1
+======================================  ===================
+setup, ``func`` SS / FF                 +181.5 / +548.4 ps
+hold, ``func`` SS / FF                  +36.3 / +10.8 ps
+clock latency, skew                     270.0 ps, 41.0 ps
+static IR drop                          0.96%
+power (TT, workload)                    16.08 mW
+placed cells, utilization               44,411, 50.8%
+coverage, lines / branches              99.4% / 99.4%
+mutants, all / control                  93.3% / 90.0%
+DRC, LVS                                0 judged, pass
+======================================  ===================
+
+Top (top-a-clean-1)
+-------------------
+
+The finish ECO (eco.txt of the run) found setup short of its margin in the
+flow's mode, where the scan feeds carry 100 ps of lead, and hold at FF at
+2.85 ps. It added 4 hold buffers, resized 5 cells and swapped 8 to another
+Vt, 17 of 18,539 cells (0.09%), and routed every signal net again in 91
+minutes on ten threads with no violation::
+
+  setup SS worst slack                    -100.50    -105.41
+  hold FF worst slack                       2.85       6.84
+  total       17  of 18539 standard cells, 0.09% (limit 3%, 556 cells)
+
+The whole run of the top then gave, line by line as the checks ended:
+
+@@TOPLINES@@
+
+The failures, with their causes:
+
+- ``clocks``: the two APB reset synchronizer flops see a clock slew of
+  101.8 ps at TT against 60 ps. The slew is the same on the flow's finished
+  database before the ECO (101.9 ps on
+  ``clknet_2_0__leaf_clock_apb_channel_clk``, 10 loads), so it comes from the
+  APB channel's tree and not from the ECO. top-a-route-3 passed this item
+  with the same scripts, so the tree's leaf clustering on this rebuild is
+  the next thing to read.
+- ``crossings``: with the scan ports' setup no longer timed in ``func``, the
+  tool takes ``scan_in`` as an asynchronous input and found 32 crossings into
+  the lanes' scan inputs with no entry. The configuration now lists
+  ``scan_in`` as a static crossing with its reason; no run has read it yet.
+
+Sign-off's worst slacks, from its timing reports:
+
+=========  ===========  ==========
+Mode       Setup SS     Hold FF
+=========  ===========  ==========
+``func``   +34.3 ps     +6.7 ps
+``shift``  +4,398.8 ps  +6.7 ps
+=========  ===========  ==========
+
+Own checks (checks-clean-1)
+---------------------------
+
+The own checks were run by hand beside the top's whole run, on its
+``layout`` and ``parasitics`` folders and on the final databases, with the
+targets and scripts of the commit (``make flat-timing clock-insertion
+port-check slvt-share`` with ``TOP_SIGNOFF`` and ``LANE_SIGNOFF`` set to the
+two runs), since the make's own checks would have started only after the
+top's DRC::
+
+  func  SS  setup     34.3 ps  hold     29.4 ps  PASS
+  func  FF  setup    233.0 ps  hold      5.8 ps  PASS
+  shift SS  setup   4398.8 ps  hold     29.4 ps  PASS
+  shift FF  setup   4612.4 ps  hold      5.8 ps  PASS
+  SS  insertion  542.8 ps (at most 595)  skew   81.4 ps (at most 100)  PASS
+  FF  insertion  343.9 ps (at most 595)  skew   62.7 ps (at most 100)  PASS
+  SS  ports  setup   -17.9 ps  hold    81.4 ps  outside latency 595.0 ps  FAIL
+  FF  ports  setup   191.9 ps  hold    20.3 ps  outside latency 376.9 ps  PASS
+  SLVT 19.27% of 373831 standard cells (at most 28%), lane utilization 50.4%  PASS
+
+Flat timing passes at every mode and corner for the first time. The port
+check's miss is ``corr_ready`` into ``u_frame_tracker.corr_logical[6]``
+through eleven cells, with the outside register at 595 ps. The flow's 60 ps
+lead on that input was not enough on this layout, and the finish ECO, whose
+setup repair worked on the scan feeds first, did not reach it.
+
+The lane's four-state runs on its synthesized and final netlists and the
+flush of its four chains passed (1,123 shift cycles). @@SIMTOP@@ The IR sum
+reads the top's report.json, which the run writes at its end. @@IRSUM@@

@@ -8,21 +8,22 @@ the lanes, merges their corrections and keeps the Pauli frame. It is built on
 ASAP7 with OpenROAD-flow-scripts, revision A at 960 MHz and revision B at
 1.0 GHz by timing ECO (SS, 0.63 V, 100 C).
 
-![Routed lane](runs/dec_lane_routed.png)
+![Routed die](runs/daffodil_dec_routed.png)
 
-The routed lane at `WINDOW_ROUNDS` = 8, metal layers M2 to M6, with the two
-record SRAMs at the south-west and the correction RAM at the south-east (run
-lane-a-route-1).
+The routed die of the clean run (clean-a-1, before its finish ECO), metal
+layers M2 to M9 drawn by scripts/gds_png.py: two rows of four lanes about the
+spine, the power mesh on M8 and M9 over all of it.
 
-**Status: not signed off.** The lane is signed off (SIGNOFF PASS,
-lane-a-route-3). The top was rebuilt with the closure fixes of
-runs/top_closure_a.rst (top-a-route-3, flow of commit `7b43572` plus the
-constraint and ECO settings of the next commit): after its finish ECO,
-sign-off's timing groups all pass (setup +19.8 ps at SS, hold +4.5 ps,
-slew, capacitance and clock slew clean), in a run limited to parasitics and
-timing. Its whole run, flat timing, the port check and a clean `make signoff`
-have not run on it; the earlier rebuild (top-a-route-2) passed 28 checks of
-its whole run, DRC and LVS among them. Open items are in signoff/pending.
+**Status: not signed off.** The lane gives SIGNOFF PASS at both revisions
+(lane-a-clean-1 at 960 MHz, lane-b-1 at 1.0 GHz with no cell changed). The
+top was rebuilt from RTL by one clean `make signoff` (clean-a-1), and its
+whole run (top-a-clean-1) @@TOPVERDICT@@ Its timing passes at every mode and
+corner (setup +34.3 ps, hold +6.7 ps), as does flat timing over both levels,
+the flat insertion delay (542.8 ps against 595) and skew (81.4 ps against
+100). The port check against the neighbours' 595 ps registers misses by
+17.9 ps on `corr_ready`. Revision B's top round has not run, so the netlist
+freeze and release 1.0 are not declared. Figures are from the runs named in
+the table, on commit @@COMMIT@@; open items are in signoff/pending.
 
 ## RTL freeze
 
@@ -43,58 +44,79 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, revision A / B | 960 MHz / 1.0 GHz | lane: +181 ps at 1.0417 ns, +79 ps at 1.0 ns; top: +9.4 ps at 1.0417 ns; flat: -41.6 ps on 2 scan-in endpoints (SS) | lane-a-route-1, top-a-route-1, checks-sta-2 |
-| Hold, every corner | 0 ps | lane: +10.8 ps (FF); top: -7.65 ps (FF, 5 endpoints) | lane-a-route-1, top-a-route-1 |
-| Throughput per lane | one round per 320 cycles | 13.5 cycles per round | bench `throughput` (function-a-4) |
-| Step length | at most 1,920 cycles | 94 cycles (longest in the workload) | bench `workload` |
-| Latency, last record to last word | at most 1,960 cycles | 110 cycles | bench `workload` |
-| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | lane-a-route-1 |
-| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 19,413 placed | top-a-route-1 |
-| SLVT cells | at most 28% (25% at revision A) | 19.2% of 374,701 cells over both levels (lane 20.3%, top 0%) | checks-sta-2 |
-| Lane utilization | 53% at start | 50.8% routed | lane-a-route-1 |
-| Insertion delay, skew (flat) | 595 ps, 100 ps | 506.8 ps, 77.0 ps at SS; 323.1 ps, 57.7 ps at FF | checks-sta-2 |
-| Static IR drop | 3% (2% top, 1% lane) | 2.72% in all: top 1.76%, lane 0.96% | checks-sta-2 (top-a-route-1, lane-a-route-2) |
-| Coverage | 90% lines and branches | 99.7% / 98.7% top, 99.4% / 99.4% lane | coverage-1 |
-| Mutants | 85% (control 70%) | top 30 of 30 (100% again in top-a-route-1), lane 28 of 30 | function-a-4, lane-function-a-2 |
-| DRC, LVS | no judged violation | 0 at both levels; LVS passes (metal traced to pins, no device deck) | lane-a-route-2, top-a-route-1 |
-| Scan flush | every chain | 4 lane chains and 36 die chains pass on the final netlists | checks-sim-2 |
+Revision A figures come from one `make signoff` started on an empty build
+folder at commit `0f55a3f` (run clean-a-1, runs/signoff_clean_a.rst), whose
+checkout was moved forward during the run as that record says. Its lane run
+is lane-a-clean-1, its top run top-a-clean-1 and its own checks
+checks-clean-1. Revision B's lane run is lane-b-1 (runs/eco_b.rst).
+
+| Target | Specification | Revision A | Revision B | Runs |
+|---|---|---|---|---|
+| Core clock | 960 MHz / 1.0 GHz | lane +181.5 ps setup; top +34.3 ps | lane +139.8 ps; top -11.0 ps on 13 endpoints before its round (not run) | lane-a-clean-1, top-a-clean-1; lane-b-1, top-b-estimate |
+| Hold, every corner | 0 ps | lane +10.8 ps (FF); top +6.7 ps (FF) | lane +10.8 ps (FF) | lane-a-clean-1, top-a-clean-1, lane-b-1 |
+| Flat timing, both levels | every mode and corner | func +34.3 ps setup (SS), +5.8 ps hold (FF); shift +4,398.8 ps, +5.8 ps | not run | checks-clean-1 |
+| Ports against the neighbours' 595 ps | no negative slack | input setup -17.9 ps at SS on `corr_ready`; output hold +81.4 ps (SS), +20.3 ps (FF) | not run | checks-clean-1 |
+| Insertion delay, skew (flat) | 595 ps, 100 ps | 542.8 ps, 81.4 ps at SS; 343.9 ps, 62.7 ps at FF | not run | checks-clean-1 |
+| ECO changes per partition | at most 3% | - | lane 0 of 44,411 (0%); top not run | lane-b-1 |
+| Throughput per lane | one round per 320 cycles | 320 cycles a round sustained, steps at most 1,240 cycles | same RTL | lane-a-clean-1 |
+| Step length, latency | 1,920 and 1,960 cycles | 94 and 110 cycles in the workload | same RTL | lane-a-clean-1 |
+| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | 44,411 | lane-a-clean-1, lane-b-1 |
+| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,543 in the final database | - | top-a-clean-1 |
+| SLVT cells | at most 28% | lane 20.27%; both levels 19.27% of 373,831 | lane 20.27% | lane-b-1, checks-clean-1 |
+| Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-1 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.96%; top @@IR@@ | lane 0.99% | lane-a-clean-1, lane-b-1, top-a-clean-1 |
+| Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-1, coverage-1 |
+| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-1, function-a-4 |
+| DRC, LVS | no judged violation | lane 0, LVS passes; top @@DRC@@ | lane 0, LVS passes | lane-a-clean-1, lane-b-1, top-a-clean-1 |
+| Scan flush, four-state | every chain; bad input rejected | @@SCAN@@ | lane: 4 chains and the four-state run pass on the same netlist | @@SIMRUN@@ |
 
 ## Closed and open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and the review
-table (doc/design_review.rst); the reference model and its tests; the RTL of
-every unit of both levels, now frozen; the self-checking testbench, at 90%
-coverage and above the mutant bars at both levels; the lane from RTL to GDS
-with its scan chains, clock tree, abstract and per-corner timing views, and a
-whole sign-off run in which every check passes; the project's own checks,
-each seen to fail on a bad input (runs/checks_sim.rst, runs/checks_sta.rst).
+Closed:
 
-Open, each listed in signoff/pending with its figure:
+- The specification (doc/plan.rst, doc/interface.rst), the integration notes
+  (doc/integration.rst) and the review table (doc/design_review.rst), cases
+  4 and 5 of the second review included.
+- The reference model, the RTL of every unit (frozen), and the testbench at
+  99% coverage and above the mutant bars at both levels, with the sustained
+  throughput run at one record per 320 cycles.
+- The lane of revision A, rebuilt from RTL by the clean run and signed off
+  whole (lane-a-clean-1, SIGNOFF PASS), with the four-state runs on its
+  synthesized and final netlists and the flush of its four chains passing.
+- The lane of revision B: its ECO round finds nothing short of margin at
+  1.0 ns, and its whole run gives SIGNOFF PASS (lane-b-1), with no cell
+  changed against the 3% limit, equivalence and the frozen check passing,
+  and the four-state run and scan flush passing on its netlist.
+- The ECO stage: each database is extracted apart from the round's block,
+  which had cost the rounds' GDS 54,497 wires and vias, and setup is mended
+  by Vt swap and sizing (runs/eco_b.rst).
 
-- The top's whole run (top-a-route-1) fails on hold at the fast corner, by
-  7.65 ps on 5 endpoints, and is open on the slew of five configuration nets
-  (411 ps against 320) and of the APB reset synchronizer's clock pins
-  (70.5 ps against 60). An ECO on the routed top, which has not been run, is
-  the next step.
-- Flat timing fails: -41.6 ps of setup on two scan-in endpoints at SS, where
-  the top's and the lane's port budgets add up, and the same hold miss as
-  the top's run (runs/checks_sta.rst).
-- The top's check `levels` read the lane's earlier run, whose verdict was
-  FAIL on two pending rows since removed. The lane's run now says PASS, so a
-  new whole run of the top is needed.
+Open:
 
+- The top's whole run top-a-clean-1 @@TOPFAILS@@
+- The flat port check misses input setup by 17.9 ps at SS on `corr_ready`
+  into the frame tracker (checks-clean-1). The finish ECO spent its setup
+  repair on the scan feeds, which the flow times with 100 ps of lead, and
+  left this path. Output hold, which missed by 40.4 ps before, passes.
+- Revision B's top round (`make top-eco-b`) has not run. At 1.0 ns the top
+  of the clean run misses setup by 11.0 ps on 13 endpoints of the ingress
+  dispatch control and the egress (runs/eco_b.rst), well inside the 3% of
+  556 cells. Revision B's top sign-off, flat checks, hand-off views and the
+  release follow it.
+- A round routes every signal net again (91 minutes on the top at ten
+  threads). Routing only the changed nets works once the wires are no
+  longer rewritten by an extraction in the round's session, but every pass
+  of the router still visits the whole die (runs/eco_b.rst).
 - The lane is 44,905 cells, 1.7 times the plan's 26,000, so the die is larger
   than the plan's 430 x 220 um. No window depth from 8 to 16 comes near
   26,000 (runs/trial_synthesis.rst).
-- Three mutants of the lane's draw survive and are argued to change no
-  output (runs/bench_mutants.rst); the arguments are not proofs.
-- The four-state run does not catch the stream-start case of review finding
-  1, since the RTL's if and case statements turn the unknown SRAM word into
-  known values before any output (runs/checks_sim.rst).
+- One mutant of the lane's draw survives: its equivalence proof is bounded to
+  24 cycles (runs/bench_mutants.rst). Two more were proved equivalent from
+  reset.
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
+- The netlist freeze of revision A is not declared, since the top has not
+  yet given SIGNOFF PASS in a whole run, and release 1.0 is not made.
 
 ## Building
 
@@ -106,7 +128,10 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,coverage` on the lane, the lane through placement with `lane-check`, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | rebuilds both levels to GDS and runs `signoff` whole on the lane, then on the top (several hours) |
+| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; then revision B: ECO rounds on the lane and the top, their whole runs and the own checks at 1.0 ns (several hours) |
+| `make release` | `signoff run --release` on both levels of both revisions, after `make signoff` |
+| `make lane-eco-b`, `make top-eco-b` | revision B's ECO rounds (eco/round.tcl) on the revision A databases |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
 | `make checks-sta` | flat timing, flat insertion delay and skew, SLVT share and IR sum over both levels' whole runs |
 | `make four-state`, `make scan-flush` | the four-state RTL run and the shift simulation through every chain |
 | `make model-test`, `make cases` | the reference model's tests, and the testbench vectors it writes |
