@@ -35,7 +35,7 @@ top-a-route-2              8       sign-off   -5.0 (A)    -6.0     +9.3    0    
 checks-sta-4               8       flat       -59.2 (A)   -59.2    -40.4   -         -    -            checks_sta.rst
 lane-a-clean-1             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
 lane-b-1                   8       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
-top-a-clean-1              8       sign-off   -11.0       -86.1    +6.7    0         @@D  @@AREA       signoff_clean_a.rst
+top-a-clean-1              8       sign-off   -11.0       -86.1    +6.7    0         -    -            signoff_clean_a.rst
 checks-clean-1             8       flat       +34.3 (A)   0        +5.8    -         -    -            signoff_clean_a.rst
 top-b-estimate             8       GDS        -11.0       -86.1    -       -         -    -            eco_b.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================

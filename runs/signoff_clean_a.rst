@@ -63,7 +63,41 @@ minutes on ten threads with no violation::
 
 The whole run of the top then gave, line by line as the checks ended:
 
-@@TOPLINES@@
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 23 s
+  PASS  size         2 of 2 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 39 s
+  PASS  design       14 of 14 items passed, 39 s
+  PASS  grid         7 of 7 items passed, 45 s
+  PASS  equiv        6 of 6 items passed, 52 s
+  PASS  parasitics   3 of 3 items passed, 102 s
+  PASS  electrical   13 of 13 items passed, 102 s
+  PASS  slack        36 of 36 items passed, 104 s
+  PASS  corners      11 of 11 items passed, 105 s
+  PASS  macros       7 of 7 items passed, 145 s
+  FAIL  crossings    5 of 6 items passed, 160 s
+  PASS  constrained  19 of 19 items passed, 440 s
+  FAIL  clocks       14 of 16 items passed, 442 s
+  PASS  exceptions   3 of 3 items passed, 443 s
+  PASS  sdc          21 of 21 items passed, 463 s
+  PASS  routing      6 of 6 items passed, 553 s
+  PASS  bench        16 of 16 items passed, 563 s
+  PASS  gatesim      24 of 24 items passed, 627 s
+  PASS  power        4 of 4 items passed, 662 s
+  PASS  rtl          6 of 6 items passed, 717 s
+  PASS  ir           2 of 2 items passed, 792 s
+  PASS  coverage     3 of 3 items passed, 875 s
+  PASS  lvs          7 of 7 items passed, 962 s
+  PASS  mutants      2 of 2 items passed, 2632 s
+
+The run was still in DRC, with ``routing``, ``levels``, ``goals`` and ``record``
+still to report, when this record was committed, so it has no verdict, no
+report.json and no figures in runs/signoff.csv.
 
 The failures, with their causes:
 
@@ -115,5 +149,9 @@ lead on that input was not enough on this layout, and the finish ECO, whose
 setup repair worked on the scan feeds first, did not reach it.
 
 The lane's four-state runs on its synthesized and final netlists and the
-flush of its four chains passed (1,123 shift cycles). @@SIMTOP@@ The IR sum
-reads the top's report.json, which the run writes at its end. @@IRSUM@@
+flush of its four chains passed (1,123 shift cycles). The flush of the die's 36 chains (59 to 1,279 flops, 1,367 shift cycles)
+passed on the top's final netlist with the lane's in all eight lanes. The
+four-state runs on the die's netlists were still running when this record
+was committed. The IR sum
+reads the top's report.json, which the run writes at its end, so it has not
+run. The top's own ``ir`` check passed.

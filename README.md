@@ -17,13 +17,13 @@ spine, the power mesh on M8 and M9 over all of it.
 **Status: not signed off.** The lane gives SIGNOFF PASS at both revisions
 (lane-a-clean-1 at 960 MHz, lane-b-1 at 1.0 GHz with no cell changed). The
 top was rebuilt from RTL by one clean `make signoff` (clean-a-1), and its
-whole run (top-a-clean-1) @@TOPVERDICT@@ Its timing passes at every mode and
+whole run (top-a-clean-1) had not ended when this commit was made: 24 checks had passed, DRC, routing and levels were still running, and `clocks` (clock slew on the APB reset synchronizer) and `crossings` (the scan inputs, listed since) had failed. Its timing passes at every mode and
 corner (setup +34.3 ps, hold +6.7 ps), as does flat timing over both levels,
 the flat insertion delay (542.8 ps against 595) and skew (81.4 ps against
 100). The port check against the neighbours' 595 ps registers misses by
 17.9 ps on `corr_ready`. Revision B's top round has not run, so the netlist
 freeze and release 1.0 are not declared. Figures are from the runs named in
-the table, on commit @@COMMIT@@; open items are in signoff/pending.
+the table, on commit `174740c` (the clean run's checkout at its sign-off); open items are in signoff/pending.
 
 ## RTL freeze
 
@@ -64,11 +64,11 @@ checks-clean-1. Revision B's lane run is lane-b-1 (runs/eco_b.rst).
 | Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,543 in the final database | - | top-a-clean-1 |
 | SLVT cells | at most 28% | lane 20.27%; both levels 19.27% of 373,831 | lane 20.27% | lane-b-1, checks-clean-1 |
 | Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-1 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.96%; top @@IR@@ | lane 0.99% | lane-a-clean-1, lane-b-1, top-a-clean-1 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.96%; top `ir` passes, IR sum not run | lane 0.99% | lane-a-clean-1, lane-b-1, top-a-clean-1 |
 | Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-1, coverage-1 |
 | Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-1, function-a-4 |
-| DRC, LVS | no judged violation | lane 0, LVS passes; top @@DRC@@ | lane 0, LVS passes | lane-a-clean-1, lane-b-1, top-a-clean-1 |
-| Scan flush, four-state | every chain; bad input rejected | @@SCAN@@ | lane: 4 chains and the four-state run pass on the same netlist | @@SIMRUN@@ |
+| DRC, LVS | no judged violation | lane 0, LVS passes; top LVS passes, DRC not ended | lane 0, LVS passes | lane-a-clean-1, lane-b-1, top-a-clean-1 |
+| Scan flush, four-state | every chain; bad input rejected | lane 4 and die 36 chains flush; lane four-state runs pass, the die's not ended | lane: 4 chains and the four-state run pass on the same netlist | checks-clean-1 |
 
 ## Closed and open
 
@@ -93,7 +93,11 @@ Closed:
 
 Open:
 
-- The top's whole run top-a-clean-1 @@TOPFAILS@@
+- The top's whole run top-a-clean-1 fails `clocks`: 101.8 ps of clock slew at
+  TT on the two APB reset synchronizer flops (limit 60 ps), already in the
+  flow's finished database. It also failed `crossings` on the scan inputs,
+  which the configuration now lists as static, unread in `func`. Its DRC,
+  routing and levels checks had not ended, so it has no verdict.
 - The flat port check misses input setup by 17.9 ps at SS on `corr_ready`
   into the frame tracker (checks-clean-1). The finish ECO spent its setup
   repair on the scan feeds, which the flow times with 100 ps of lead, and
