@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set round $::env(ECO_ROUND)
-set ::eco_extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+set ::eco_extract_script [file join $::eco_dir extract.tcl]
+source [file join $::eco_dir clock_reach.tcl]
+source [file join $::eco_dir path_vt.tcl]
 set results $::env(RESULTS_DIR)
 set started [clock seconds]
 set step_started $started
@@ -109,6 +112,15 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
+# cell libraries of the flavours that the round may swap to, where the database lacks them
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  set name [file rootname [file tail $lef]]
+  if {[string match asap7sc7p5t_* $name] && [[ord::get_db] findLib $name] eq "NULL"} {
+    read_lef -library $lef
+    # the cells that lacked a LEF master when the Liberty was read are usable now
+    unset_dont_use [get_lib_cells -quiet */*[string map {asap7sc7p5t_28_ _ASAP7_75t_ _1x_220121a {}} $name]]
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 step_done read
 
@@ -125,6 +137,11 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+set eco_budgets 0
+if {[info exists ::env(ECO_OUTSIDE_LATENCY)] && $::env(ECO_OUTSIDE_LATENCY) ne ""} {
+  source [file join $::eco_dir budgets.tcl]
+  set eco_budgets 1
+}
 set before [timing_summary]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
@@ -132,10 +149,22 @@ report_check_types -max_slew -max_capacitance -violators
 step_done timing
 
 # a round repairs what is short of its margin, not only what fails
-set repair_setup [expr {$::env(ECO_REPAIR_SETUP) && [dict get $before slow max wns] < $::env(ECO_SETUP_MARGIN)}]
-set repair_hold [expr {min([dict get $before slow min wns], [dict get $before fast min wns]) < $::env(ECO_HOLD_MARGIN)}]
+# A round may start repairing only below a lower trigger (ECO_SETUP_TRIGGER, ECO_HOLD_TRIGGER), and then
+# repairs to its margins.
+set setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : $::env(ECO_SETUP_MARGIN)}]
+set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : $::env(ECO_HOLD_MARGIN)}]
+set repair_setup [expr {$::env(ECO_REPAIR_SETUP) && [dict get $before slow max wns] < $setup_trigger}]
+set repair_hold [expr {min([dict get $before slow min wns], [dict get $before fast min wns]) < $hold_trigger}]
 set repair_electrical [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
-set repaired [expr {$repair_setup || $repair_hold || $repair_electrical}]
+set far_clock_sinks {}
+if {[info exists ::env(ECO_CLOCK_REACH)] && $::env(ECO_CLOCK_REACH) ne ""} {
+  set far_clock_sinks [eco_far_clock_sinks $block $::env(ECO_CLOCK_REACH)]
+}
+set repair_clock [expr {[llength $far_clock_sinks] > 0}]
+set clock_reach_buffers {}
+set path_vt_cells {}
+set path_sized_cells {}
+set repaired [expr {$repair_setup || $repair_hold || $repair_electrical || $repair_clock}]
 
 set start_cells [placement_snapshot $block]
 set start_size [dict get [standard_cells $block] cells]
@@ -157,6 +186,11 @@ if {$repaired} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  # clock pins far from their leaf driver first, since the data paths' repair reads their arrival
+  if {$repair_clock} {
+    set clock_reach_buffers [eco_clock_reach $block $far_clock_sinks $::env(ECO_CLOCK_REACH_BUFFER)]
+  }
+
   # slew and capacitance, then timing, sizing and Vt before buffers
   # The slew margin covers the repair's own estimate of the nets, which read 320 ps where the
   # extraction gave 338 ps.
@@ -168,6 +202,10 @@ if {$repaired} {
     # incremental global route reached one of its two pins, so setup is mended by Vt and size alone.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup" \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+    if {[info exists ::env(ECO_PATH_VT)] && $::env(ECO_PATH_VT)} {
+      set path_vt_cells [eco_path_vt_swap $::env(ECO_SETUP_MARGIN) 200]
+      set path_sized_cells [eco_path_sizeup $::env(ECO_SETUP_MARGIN) 200]
+    }
   }
   # The hold margin covers the wires of the new buffers, which are estimated until they are routed.
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_CHANGE_LIMIT) \
@@ -203,6 +241,21 @@ if {$repaired} {
   }
   if {$total_count > $change_limit} {
     error "eco: $total_count cells changed since [file tail $::env(ECO_FROZEN)], over the limit of $change_limit"
+  }
+
+  # a trial stops before routing and writes nothing but its report
+  if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+    set trial [timing_summary]
+    report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -violators
+    puts "eco trial: before $before"
+    puts "eco trial: after placement $trial"
+    foreach kind {added resized vt_swapped moved removed} {
+      puts "eco trial: $kind [llength [dict get $round_changes $kind]]"
+    }
+    exit
   }
 
   # nets whose pins changed or moved; a Vt swap keeps the pin shapes
@@ -292,7 +345,7 @@ puts $record "start    $::env(ECO_INPUT)"
 puts $record "frozen   $::env(ECO_FROZEN)"
 puts $record "margins  hold $::env(ECO_HOLD_MARGIN) ps, setup $::env(ECO_SETUP_MARGIN) ps\
   (setup repair [expr {$::env(ECO_REPAIR_SETUP) ? "on" : "off"}]), slew and capacitance\
-  $::env(ECO_ELECTRICAL_MARGIN)%"
+  $::env(ECO_ELECTRICAL_MARGIN)%; repair starts below setup $setup_trigger ps or hold $hold_trigger ps"
 if {!$repaired} {
   puts $record "nothing short of its margin: the outputs are copies of the start database"
 }
@@ -337,6 +390,19 @@ puts $record [format "%-16s %12s %16d  of %d standard cells, %.2f%% (limit %s%%,
 puts $record ""
 puts $record [format "SLVT %d of %d standard cells, %.2f%%" [dict get $cells SL] [dict get $cells cells] \
   [expr {100.0 * [dict get $cells SL] / [dict get $cells cells]}]]
+if {[llength $clock_reach_buffers]} {
+  puts $record "clock pins over $::env(ECO_CLOCK_REACH) um from their leaf driver got [llength $clock_reach_buffers]\
+    buffers of their own ($::env(ECO_CLOCK_REACH_BUFFER)): [join $clock_reach_buffers {, }]"
+}
+if {[dict size $path_vt_cells]} {
+  puts $record "cells swapped to SLVT along paths left short by setup repair: [dict size $path_vt_cells]"
+}
+if {[dict size $path_sized_cells]} {
+  puts $record "cells upsized one drive along paths still short after the swap: [dict size $path_sized_cells]"
+}
+if {$eco_budgets} {
+  puts $record "link inputs also launched by outside registers at $::env(ECO_OUTSIDE_LATENCY) ps, scan feeds without setup (eco/budgets.tcl)"
+}
 puts $record "nets routed again [dict size $rerouted], route violations $route_violations,\
   antenna violations $antenna_violations"
 puts $record ""
