@@ -122,7 +122,7 @@ $(ECO_TOP_B)/round$(1).odb: $(filter-out $(ECO_TOP_A)/final.odb,$(2)) $(ECO_LANE
 	test -f $(2)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt) \
-	  $(ECO_TOP_BUDGETS) $(ECO_TOP_B_TRIGGERS) $(ECO_TOP_B_TRIGGERS)
+	  $(ECO_TOP_BUDGETS) $(ECO_TOP_B_TRIGGERS)
 	cp $(ECO_TOP_RESULTS)/round$(1)/6_final.odb $$@
 endef
 $(foreach round,$(shell seq 1 $(ECO_TOP_ROUNDS)),$(eval $(call eco_top_round,$(round),$(call eco_previous,$(round),$(ECO_TOP_A)/final.odb,$(ECO_TOP_B)))))
