@@ -56,7 +56,7 @@ signoff-a: signoff-top
 signoff-lane-b: lane-eco-b signoff-lane
 	-signoff run signoff/dec_lane_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/lane-b-full
 
-signoff-top-b: top-eco-b signoff-lane-b signoff-top
+signoff-top-b: top-eco-b signoff-lane-b
 	-signoff run signoff/daffodil_dec_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-b-full
 
 REV_B_CHECKS = CHECKS_REV=b CHECKS_STA=$(BUILD)/checks/sta-b CHECKS_SIM_REV=b CHECKS_SIM=$(BUILD)/checks-b \
@@ -65,10 +65,10 @@ REV_B_CHECKS = CHECKS_REV=b CHECKS_STA=$(BUILD)/checks/sta-b CHECKS_SIM_REV=b CH
 signoff-b: signoff-top-b
 	$(MAKE) -k checks-sta four-state-lane-final four-state-top-final scan-flush $(REV_B_CHECKS)
 
-# revision A first, since revision B starts from its final databases
+# Revision B's rounds start from revision A's final databases, which make builds first; its rounds
+# and sign-off runs then go side by side with revision A's sign-off runs and checks.
 signoff:
-	$(MAKE) -k signoff-a
-	$(MAKE) -k signoff-b
+	$(MAKE) -k signoff-a signoff-b
 
 # the release bars on every level of both revisions, after a whole make signoff
 release:
