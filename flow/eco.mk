@@ -91,10 +91,10 @@ top-eco-a: $(ECO_TOP_A)/final.odb
 # revision B: rounds on the lane master, then on the top against the lane's new views
 # A round that changes nothing copies its start database, so each stage's database is copied with the
 # time of its own step, not that of the file it came from.
-# The revision A databases are frozen, so a round never asks make to rebuild them: their chain of
-# flow stages would otherwise run again whenever a script or constraint of that flow is newer.
+# The first round of each level starts from revision A's final database and waits for it, since
+# 'make signoff' builds revision A's finish ECO and revision B side by side.
 define eco_lane_round
-$(ECO_LANE_B)/round$(1).odb: $(filter-out $(ECO_LANE_A)/final.odb,$(2)) $(ECO_SCRIPTS)
+$(ECO_LANE_B)/round$(1).odb: $(2) $(ECO_SCRIPTS)
 	test -f $(2)
 	$(call eco_lane_orfs,b) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_LANE_A)/final.odb,constraints/dec_lane.sdc,$(ECO_LANE_HOLD_MARGIN),$(ECO_LANE_SETUP_MARGIN),1,$(ECO_LANE_B)/round$(1).txt)
@@ -118,7 +118,7 @@ $(ECO_LANE_B)/final.odb: $(ECO_LANE_B)/$(ECO_LANE_LAST).odb
 lane-eco-b: $(ECO_LANE_B)/final.odb
 
 define eco_top_round
-$(ECO_TOP_B)/round$(1).odb: $(filter-out $(ECO_TOP_A)/final.odb,$(2)) $(ECO_LANE_B)/final.odb $(ECO_SCRIPTS)
+$(ECO_TOP_B)/round$(1).odb: $(2) $(ECO_LANE_B)/final.odb $(ECO_SCRIPTS)
 	test -f $(2)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt) \
