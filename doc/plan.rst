@@ -580,9 +580,13 @@ register trunk also starts at the centre, halves three times and ends in eight
 tap pairs, one tap for the plain registers and one for the clock gates of that
 eighth of the spine. The few registers that the placer draws into the channel
 (the core reset synchronizer beside ``rst_n``) get a tap of their own. The
-``apb_clk`` port drives two taps: one beside the APB reset synchronizer at the
-south pins and one at the centre of the APB registers in the spine. The tree
-builder grows only the local trees under the taps and behind the clock gates.
+``apb_clk`` port drives two taps: one for the APB registers below the spine,
+which also takes the APB reset synchronizer beside the south pins, and one at
+the centre of the APB registers in the spine. The tree builder grows only the
+local trees under the taps and behind the clock gates. The finish ECO then
+gives each register clock pin more than 40 um from its leaf driver a buffer of
+its own, half way along; in clean-a-1 these were the two reset synchronizer
+flops, 86 um below their leaves.
 
 Once the local trees exist, each tap is delayed by a chain of buffers until
 the mean arrival of its registers meets the lanes' registers, which are

@@ -98,14 +98,12 @@ routing the lane again, so the rounds keep routing every signal net from its
 guides, with the extraction fixed as above. The test's script is not part of
 the flow.
 
-Not done in this record
------------------------
+Top (top-b-round1)
+------------------
 
-The top's round (``make top-eco-b``) has not run: it starts from the
-revision A top's final database, which the clean run (clean-a-1) was still
-routing when this record was written. Its work is known from the top's
-finished database of that run (``finish.odb``, before its finish ECO), timed
-at 1.0 ns in sign-off's ``func`` mode at SS with the flow's extraction:
+Before the round, the top's finished database of the clean run
+(``finish.odb`` of clean-a-1, before its finish ECO) was timed at 1.0 ns in
+sign-off's ``func`` mode at SS with the flow's extraction (top-b-estimate):
 
 =========================================================  ========
 Endpoint class at 1.0 ns                                   Endpoints
@@ -114,11 +112,41 @@ Endpoint class at 1.0 ns                                   Endpoints
 ``u_egress_arbiter.corr_data``                             1
 =========================================================  ========
 
-WNS is -11.0 ps and TNS -86.1 ps. Every failing path starts at the ingress
+WNS was -11.0 ps and TNS -86.1 ps. Every failing path starts at the ingress
 head registers, runs through five levels of wide AND and OR gates and an
 INVx1 that drives 15.6 fF at a 180 ps slew, and crosses the spine to a
-dispatch register whose clock arrives 87 ps before the launching one. Vt
-swaps and upsizing on that shared head logic and on the INVx1 are expected
-to mend it in a few tens of cells, far under the top's 3% (556 of its
-18,543 own cells in the clean run's final database). The 595 ps insertion cap, skew and SLVT share stay to
-be measured on the round's database, since no round has written one yet.
+dispatch register whose clock arrives 87 ps before the launching one. One
+cause repeats, so it is mended in revision A's finish ECO, which repairs
+setup to a margin of 47 ps at revision A's period (1,041.67 ps less 1,000 ps
+is 41.7 ps, plus 5 ps) and launches the link inputs from the neighbours'
+registers at 595 ps (runs/top_closure_a.rst, Clean rebuild). That round, on
+clean-a-2's checkout, routed the top again in 122 minutes with no violation::
+
+  setup SS worst slack                     -17.35      46.29
+  hold FF worst slack                        2.85       7.39
+  total   198  of 18539 standard cells, 1.07% (limit 3%, 556 cells)
+  SLVT 173 of 18545 standard cells, 0.93%
+
+Revision B's round then started from that database at 1.0 ns and found no
+setup or hold miss in the flow's extraction, which equals sign-off's, so it
+kept the database as it is (``make top-eco-b`` in clean-a-2, 86 s)::
+
+  round1 of daffodil_dec, revision b, clk period 1000.00 ps
+  nothing short of its margin: the outputs are copies of the start database
+  setup SS worst slack                       4.62       4.62
+  hold FF worst slack                        7.57       7.57
+  total     0  of 18545 standard cells, 0.00% (limit 3%, 556 cells)
+
+Its worst setup path at SS is ``corr_ready`` into
+``u_frame_tracker.corr_logical[6]`` against the outside registers at 595 ps.
+The record's line ``misses left after the round: setup at FF`` (-45.3 ps) is
+the same virtual clock at FF, where the round keeps the 595 ps latency; the
+flat port check scales it to the die's FF insertion ratio (about 377 ps) and
+judges FF setup there. The round's revision B triggers are 0 ps for setup and
+hold (flow/eco.mk), so a round routes the die again only for a real miss;
+at the usual 5 ps it would have spent 90 minutes routing for paths that are
+SLVT all through and take no further upsizing.
+
+The top's changes for revision B, counted by the round and by sign-off's
+``frozen`` check against revision A's DEF, are 0 of 556, and the lane's 0 of
+1,332.

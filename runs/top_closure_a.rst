@@ -144,3 +144,82 @@ runs/checks_sta.rst) showed two more causes:
 
 The finish ECO repairs setup too, to its 5 ps margin, and repairs whatever
 is short of its margin rather than only what fails.
+
+Clean rebuild (clean-a-1) and its misses
+----------------------------------------
+
+The clean run rebuilt the top from RTL (runs/signoff_clean_a.rst). Its whole
+run (top-a-clean-1) and its own checks (checks-clean-1) left two classes:
+
+``clocks``, APB reset synchronizer again::
+
+  fail slew/func/TT: 101.84 ps (at most 60), u_apb_reset_sync.stage2_n$_DFF_PN0_/CLK; 2 of 3906 pins over
+
+The trunk script's split by spine gives the two synchronizer flops (y = 5.4
+and 5.7 um, beside the south pins) the same tap as the APB registers of the
+channel (y = 94 to 119 um), since both lie below the spine. The tree builder
+put the tap at their centre of gravity and clustered each flop with a leaf of
+the registers: ``clkbuf_2_0__f_clock_apb_channel_clk`` and
+``clkbuf_2_1__f_clock_apb_channel_clk`` at y = 91 um each drive one flop
+86 um away, at the end of a leaf wire that also serves nine registers
+(read from clean-a-1's final database).
+
+Fix: the finish ECO now gives every register clock pin that lies more than
+40 um from its leaf driver a buffer of its own (eco/clock_reach.tcl,
+BUFx8, half way between the driver and the pins), before the data repair.
+On clean-a-1's finished top it finds exactly these two pins, on two leaf nets,
+and places ``clock_reach_0`` and ``clock_reach_1`` at (251, 48) um. The trunk
+script stays as it is, since a new split there would rebuild the tree and
+route the top again; the clock tree structure of revision B is the one with
+these two buffers.
+
+Port check, ``corr_ready``::
+
+  SS  ports  setup   -17.9 ps  hold    81.4 ps  outside latency 595.0 ps  FAIL
+
+The path runs from the pin through two long-wire buffers (``wire4235``,
+``input36``), an OR3x1, two more wire buffers and four gates into
+``u_frame_tracker.corr_logical[6]``, every cell LVT. The flow repairs the link
+inputs with a 60 ps lead on the budget counted from the mean register
+arrival, which is 113 ps short of the outside registers at 595 ps on this
+layout, and the finish ECO read only the flow's constraints.
+
+Fix, in the finish ECO (eco/budgets.tcl, eco/path_vt.tcl):
+
+- the link inputs are also launched from a virtual clock at 595 ps with their
+  budgets, as the port check launches them (the same latency at FF, which is
+  stricter there than the port check);
+- the scan feeds carry no setup check in the round, as in sign-off's ``func``
+  mode, so that the flow's 100 ps scan lead no longer holds the round's worst
+  slack at -105 ps;
+- paths still short of the setup margin after ``repair_timing`` get their
+  cells swapped to SLVT of the same footprint, and then upsized one drive
+  where that improves the path. ``repair_timing`` swapped no cell of this
+  path: the top's flow loads only LVT and RVT, and the SLVT cells that the
+  round reads afterwards stay barred to it (ORD-2056);
+- setup is repaired to a margin of 47 ps, revision B's period plus 5 ps, so
+  that the paths that miss at 1.0 ns (13 endpoints in top-b-estimate, among
+  them the ``u_dispatch_control`` registers behind INVx1 ``_15046_``) are
+  mended in revision A's finish, where routing is done anyway.
+
+A trial of the round on clean-a-1's finished top (stopped before routing,
+flow extraction, SS)::
+
+  before   setup SS -17.35 ps (outside clock at 595 ps), hold FF 2.85 ps
+  path Vt pass 1: 172 cells to SLVT on 70 paths, worst SS setup -17.4 to 42.2 ps
+  path sizing pass 1: 1 cells upsized on 6 paths, worst SS setup 44.6 ps
+  after    setup SS +44.62 ps, hold FF +5.76 ps; 6 added, 11 resized, 181 Vt-swapped
+
+The worst path after the trial is still ``corr_ready`` into
+``u_frame_tracker.corr_logical[6]``, SLVT all through; its remaining delay is
+the pin's drive and the long wires to the frame tracker.
+
+The round itself, in clean-a-2 (eco.txt of that run, flow extraction, after
+routing every signal net again in 122 minutes on ten threads with no
+violation)::
+
+  setup SS worst slack                     -17.35      46.29
+  hold FF worst slack                        2.85       7.39
+  total   198  of 18539 standard cells, 1.07% (limit 3%, 556 cells)
+  clock pins over 40 um from their leaf driver got 2 buffers of their own (BUFx8_ASAP7_75t_L)
+  cells swapped to SLVT along paths left short by setup repair: 173
