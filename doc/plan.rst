@@ -534,6 +534,16 @@ The RTL is frozen at the netlist of revision A. Later RTL changes need a
 reason from a report, a review or a failing test, and revision B is reached
 from the routed database by ECO.
 
+The netlist of revision A is frozen at commit ``965a818``, with the routed
+databases of the clean run clean-a-2 (``build/dec_lane/a/final.odb``,
+``build/daffodil_dec/a/final.odb``): the lane signed off whole
+(lane-a-clean-2) and the top by its release run (top-a-release), with every
+own check of that commit that ended passing (the die's scan flush was still running at that commit). Revision B starts from these databases.
+Its rounds changed no cell at either level, so revision B's databases are
+revision A's, signed off at 1.0 ns (lane-b-2, top-b-2). The finish ECO of
+revision A repairs setup to revision B's period, so that revision B's rounds
+have nothing to mend where sign-off's extraction reads slack.
+
 The south edge holds 159 pins on M5 and M7 within the 9 um mouth of the
 channel between lanes 5 and 6. The record pins sit on M6 on the west edge and
 the correction pins on M6 on the east edge, both within the spine's height.

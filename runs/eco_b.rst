@@ -150,3 +150,35 @@ SLVT all through and take no further upsizing.
 The top's changes for revision B, counted by the round and by sign-off's
 ``frozen`` check against revision A's DEF, are 0 of 556, and the lane's 0 of
 1,332.
+
+Revision B's sign-off (clean-a-2)
+---------------------------------
+
+=================================  ==================================================
+Run                                Verdict
+=================================  ==================================================
+lane-b-2 (lane-b-full)             ``SIGNOFF PASS dec_lane-b: 29 passed``
+top-b-2 (top-b-full)               ``SIGNOFF PASS daffodil_dec-b: 30 passed``
+lane-b-release (``--release``)     ``SIGNOFF PASS dec_lane-b: 30 passed``
+=================================  ==================================================
+
+Both runs' ``frozen`` checks pass against revision A's DEF (0 cells added,
+removed, resized or moved, 0 nets routed again), equivalence with the RTL
+passes, and the goals hold the period at 1.0 ns and the changes under 1,332
+(lane) and 556 (top) cells. The top's ``levels`` check reads lane-b-2.
+
+=====================================  ===============  ===============
+Flat checks at 1.0 ns (checks-b-2)     SS               FF
+=====================================  ===============  ===============
+``func`` setup / hold                  +6.4 / +28.0 ps  +213.6 / +5.9 ps
+``shift`` setup / hold                 +4,401.1 / +28.0 +4,613.8 / +5.9
+ports at 595 ps (FF 376.8 ps) setup    +4.6 ps          +172.8 ps
+ports output hold                      +84.0 ps         +21.5 ps
+insertion, skew                        543.5, 81.2 ps   344.2, 62.9 ps
+=====================================  ===============  ===============
+
+SLVT is 19.31% of 373,833 cells, the IR sum 2.79% (top 1.80%, lane 0.99%),
+and the four-state runs on the lane's and the die's final netlists pass.
+The worst flat setup path at SS runs from ``u_rec_ingress.head_lane[6]`` to
+``u_rec_ingress.gen_lane[5].u_dispatch_control.q[0]`` (+6.4 ps), the class
+that missed by 11.0 ps before revision A's finish ECO.

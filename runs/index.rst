@@ -38,6 +38,15 @@ lane-b-1                   8       sign-off   +139.8      0        +10.8   0    
 top-a-clean-1              8       sign-off   -11.0       -86.1    +6.7    0         -    -            signoff_clean_a.rst
 checks-clean-1             8       flat       +34.3 (A)   0        +5.8    -         -    -            signoff_clean_a.rst
 top-b-estimate             8       GDS        -11.0       -86.1    -       -         -    -            eco_b.rst
+top-a-eco-2                10      GDS        +4.6        0        +7.4    0         0    -            top_closure_a.rst
+lane-a-clean-2             5       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
+top-a-clean-2              5       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
+top-a-release              5       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
+top-b-round1               10      GDS        +4.6        0        +7.6    0         0    -            eco_b.rst
+lane-b-2                   5       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
+top-b-2                    5       sign-off   +6.4        0        +6.5    0         0    2,937        eco_b.rst
+checks-clean-2             2       flat       +48.1 (A)   0        +5.9    -         -    -            signoff_clean_a.rst
+checks-b-2                 2       flat       +6.4        0        +5.9    -         -    -            signoff_clean_a.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -61,3 +70,13 @@ lane-b-1 the lane's whole run at revision B on the same database, timed at
 1.0 ns by sign-off. top-b-estimate is the top of the clean run before its
 finish ECO, timed at 1.0 ns in sign-off's func mode with the flow's
 extraction, with the scan ports' setup not timed in func.
+
+Rows of clean-a-2: top-a-eco-2 is the top's finish ECO of that run, with the
+flow's extraction in the flow's mode at 1.0 ns (its SS setup there includes
+the link inputs against the outside registers at 595 ps; +46.3 ps at the
+revision A period), and top-b-round1 revision B's round on it, which changed
+nothing. The sign-off rows take setup and hold from each run's report.json,
+where the top's figures are the worst over the die with the lanes' views;
+top-a-release is the release run of the revision A top on the same
+databases. checks-clean-2 and checks-b-2 are the flat checks of revisions A
+and B on those runs.

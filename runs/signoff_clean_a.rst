@@ -1,5 +1,10 @@
-Clean sign-off run of revision A (clean-a-1)
-===========================================
+Clean sign-off runs (clean-a-1, clean-a-2)
+==========================================
+
+clean-a-1 rebuilt both levels from RTL on an empty build folder. clean-a-2
+is the second ``make signoff`` in the same clean checkout and build folder,
+after the finish ECO was rewritten; it redid the top's finish ECO and
+everything after it, and both revisions' sign-off. Its record is at the end.
 
 ``make -j2 signoff`` was started at 15:02 on a fresh clone of commit
 ``0f55a3f`` with an empty build folder and an empty ``HOME``, eight threads a
@@ -155,3 +160,98 @@ four-state runs on the die's netlists were still running when this record
 was committed. The IR sum
 reads the top's report.json, which the run writes at its end, so it has not
 run. The top's own ``ir`` check passed.
+
+
+Second clean sign-off (clean-a-2)
+---------------------------------
+
+``make -j3 signoff`` (``LANE_CORES=8 TOP_CORES=8 SIGNOFF_CORES=5
+ECO_CORES=10``, empty ``HOME``) ran from 23:24 to about 04:00 in the clean
+checkout of clean-a-1, moved to commit ``965a818``, on clean-a-1's build
+folder. make reran what the new commit changed: the top's finish ECO
+(eco/round.tcl and its new scripts, runs/top_closure_a.rst, Clean rebuild),
+revision B's rounds of both levels, and every sign-off run and own check.
+The lane's stages are content-stamped and were kept, and its finish step
+wrote the same GDS again. The top's stages up to the finished layout are
+date-based: the SDC's change of ``174740c`` touches only sign-off's ``func``
+mode and not the flow's, so its date in the checkout was set back to that of
+the clone before the run, which kept clean-a-1's top layout. The pending list
+was emptied at commit ``5c9068b`` while the top's whole run was going on; the
+run had read the old list.
+
+=====================================  ==========================================================
+Run                                    Verdict
+=====================================  ==========================================================
+lane-a-clean-2 (lane-full)             ``SIGNOFF PASS dec_lane-a: 28 passed``
+lane-b-2 (lane-b-full)                 ``SIGNOFF PASS dec_lane-b: 29 passed``
+top-a-clean-2 (top-full)               ``SIGNOFF FAIL daffodil_dec-a: 28 passed; failed: clocks``
+top-b-2 (top-b-full)                   ``SIGNOFF PASS daffodil_dec-b: 30 passed``
+lane-a-release (``--release``)         ``SIGNOFF PASS dec_lane-a: 29 passed``
+top-a-release (``--release``)          ``SIGNOFF PASS daffodil_dec-a: 30 passed``
+=====================================  ==========================================================
+
+top-a-clean-2 failed ``clocks`` on one item only::
+
+  fail pending/slew/*: nothing fails under the pending row daffodil_dec:clocks:slew/*: remove the row
+
+The clock slew item itself passed: the finish ECO's two clock buffers took
+the APB reset synchronizer's clock pins under 60 ps at TT. The row was
+removed (``5c9068b``), and the release run of the top, a whole run on the
+same databases from that commit, gave SIGNOFF PASS with every check,
+``clocks``, DRC (0 judged) and ``levels`` among them. Both revisions' lane
+runs and revision B's top run passed whole.
+
+Sign-off's figures (report.json of each run):
+
+=================================  ==============  ==============
+Figure                             Revision A      Revision B
+=================================  ==============  ==============
+top setup, ``func`` SS             +48.1 ps        +6.4 ps
+top hold, FF                       +6.5 ps         +6.5 ps
+top clock latency, skew            483.4, 72.1 ps  483.4, 72.1 ps
+top static IR drop                 1.76%           1.80%
+top power (TT, workload)           134.2 mW        137.6 mW
+top placed cells                   18,545          18,545
+top cells changed for revision B   -               0 (limit 556)
+lane setup, ``func`` SS            +181.5 ps       +139.8 ps
+lane hold, FF                      +10.8 ps        +10.8 ps
+lane cells changed for revision B  -               0 (limit 1,332)
+DRC, LVS                           0, pass         0, pass
+=================================  ==============  ==============
+
+The top's setup and hold in report.json are sign-off's worst over the die,
+lane views included; its own timing reports read +131.0 ps (A) and +89.4 ps
+(B) at SS on the top's paths. Revision B's worst path is the ingress head
+register into ``u_rec_ingress.gen_lane[5].u_dispatch_control.q[0]``, the
+class that top-b-estimate missed by 11.0 ps before the finish ECO.
+
+Own checks of clean-a-2 (checks-clean-2 for revision A, checks-b-2 for B),
+the make's own runs on the whole runs' layouts and parasitics::
+
+  revision A
+  func  SS  setup     48.1 ps  hold     28.0 ps  PASS
+  func  FF  setup    255.2 ps  hold      5.9 ps  PASS
+  shift SS  setup   4401.1 ps  hold     28.0 ps  PASS
+  shift FF  setup   4613.8 ps  hold      5.9 ps  PASS
+  SS  insertion  543.5 ps (at most 595)  skew   81.2 ps (at most 100)  PASS
+  FF  insertion  344.2 ps (at most 595)  skew   62.9 ps (at most 100)  PASS
+  SS  ports  setup    46.3 ps  hold    84.0 ps  outside latency 595.0 ps  PASS
+  FF  ports  setup   214.5 ps  hold    21.5 ps  outside latency 376.8 ps  PASS
+  SLVT 19.31% of 373833 standard cells (at most 28%), lane utilization 50.4%  PASS
+  IR sum 19.03 mV = 2.72% (at most 3%), top 12.31 mV = 1.76% (at most 2%), lane 6.72 mV = 0.96% (at most 1%) of 700 mV  PASS
+
+  revision B
+  func  SS  setup      6.4 ps  hold     28.0 ps  PASS
+  func  FF  setup    213.6 ps  hold      5.9 ps  PASS
+  SS  ports  setup     4.6 ps  hold    84.0 ps  outside latency 595.0 ps  PASS
+  FF  ports  setup   172.8 ps  hold    21.5 ps  outside latency 376.8 ps  PASS
+  IR sum 19.53 mV = 2.79% (at most 3%), top 12.61 mV = 1.80% (at most 2%), lane 6.92 mV = 0.99% (at most 1%) of 700 mV  PASS
+
+(Revision B's shift, insertion and SLVT lines equal revision A's, the layout
+being the same.) The four-state runs pass on the RTL and on the synthesized
+and final netlists of both levels (revision B: both final netlists), and the
+lane's four chains flush at both revisions (1,123 shift cycles). The flush of
+the die's 36 chains at both revisions was still running when this record was
+committed. The port check at 595 ps now passes at both revisions; the
+revision A top's ``corr_ready`` path, 17.9 ps short in checks-clean-1, reads
++46.3 ps.

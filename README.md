@@ -14,25 +14,34 @@ The routed die of the clean run (clean-a-1, before its finish ECO), metal
 layers M2 to M9 drawn by scripts/gds_png.py: two rows of four lanes about the
 spine, the power mesh on M8 and M9 over all of it.
 
-**Status: not signed off.** The lane gives SIGNOFF PASS at both revisions
-(lane-a-clean-1 at 960 MHz, lane-b-1 at 1.0 GHz with no cell changed). The
-top was rebuilt from RTL by one clean `make signoff` (clean-a-1), and its
-whole run (top-a-clean-1) had not ended when this commit was made: 24 checks had passed, DRC, routing and levels were still running, and `clocks` (clock slew on the APB reset synchronizer) and `crossings` (the scan inputs, listed since) had failed. Its timing passes at every mode and
-corner (setup +34.3 ps, hold +6.7 ps), as does flat timing over both levels,
-the flat insertion delay (542.8 ps against 595) and skew (81.4 ps against
-100). The port check against the neighbours' 595 ps registers misses by
-17.9 ps on `corr_ready`. Revision B's top round has not run, so the netlist
-freeze and release 1.0 are not declared. Figures are from the runs named in
-the table, on commit `174740c` (the clean run's checkout at its sign-off); open items are in signoff/pending.
+**Status: both revisions signed off at both levels; release 1.0 not yet
+declared.** One `make signoff` in a clean checkout (clean-a-2, commit
+`965a818`, on the build folder of clean-a-1, which had rebuilt both levels
+from RTL on an empty folder; runs/signoff_clean_a.rst) gives:
 
-## RTL freeze
+- revision A: the lane SIGNOFF PASS (lane-a-clean-2) and the top's whole run
+  28 checks passed with one miss, a pending row that nothing failed under
+  any more (`clocks`, the APB synchronizer's clock slew that the finish ECO
+  mended). With the row removed (`5c9068b`), the release runs give SIGNOFF
+  PASS at both levels (lane-a-release, top-a-release).
+- revision B at 1.0 GHz: SIGNOFF PASS at both levels (lane-b-2, top-b-2),
+  with no cell changed against revision A at either level, since revision
+  A's finish ECO already repaired the top to revision B's period.
+- the own checks of both revisions: flat timing at every mode and corner,
+  flat insertion and skew, the port check at 595 ps, SLVT share, IR sum,
+  scan flush and the four-state runs (figures below; every one that ended passes; the flush of the die's 36 chains, at both revisions, was still running when this commit was made).
+
+Revision B's release runs: the lane's gives SIGNOFF PASS (lane-b-release); the top's was still running when this commit was made. The netlist freeze of revision A is
+declared below. The top's flow stages are date-based, not content-stamped as
+the lane's are (see Open).
+
+
+## RTL and netlist freeze
 
 The RTL is frozen at commit `a45b60f`. No run since the trial netlist has
-called for an RTL change: the routed lane has no failing endpoint at the
-revision B period of 1.0 ns (+79 ps at SS, so no endpoint of revision A needs
-a change for the ECO, review finding 6), coverage is 99.7% of lines and 98.7%
-of branches with no exclusion, and the bench catches every mutant of the
-top's draw. The outlines are fixed with the freeze:
+called for an RTL change: coverage is 99.7% of lines and 98.7% of branches
+with no exclusion, and the bench catches every mutant of the top's draw. The
+outlines are fixed with the freeze:
 
 | Outline | Size | Derivation |
 |---|---|---|
@@ -40,35 +49,46 @@ top's draw. The outlines are fixed with the freeze:
 | Lane core | 114.912 x 114.48 um | 5,445 um2 of cells, 302 um2 of scan flops, 45 um2 of taps and 1,208 um2 of macros with keep-outs, at 53%; routed at 50.8% (lane-a-route-1) |
 | Die | 505.008 x 264.060 um | four lanes at a 127.008 um pitch (10.016 um channels) and two rows about a 24.3 um spine |
 
+The netlist of revision A is frozen at commit `965a818`, with the routed
+databases of the clean run clean-a-2 (`build/dec_lane/a/final.odb` and
+`build/daffodil_dec/a/final.odb`), signed off by lane-a-clean-2 and
+top-a-release, with every own check that had ended passing (the die's scan flush was still running). Revision B starts from them, and
+its rounds changed no cell (doc/plan.rst, Floorplan).
+
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Revision A figures come from one `make signoff` started on an empty build
-folder at commit `0f55a3f` (run clean-a-1, runs/signoff_clean_a.rst), whose
-checkout was moved forward during the run as that record says. Its lane run
-is lane-a-clean-1, its top run top-a-clean-1 and its own checks
-checks-clean-1. Revision B's lane run is lane-b-1 (runs/eco_b.rst).
+Figures come from clean-a-2 (commit `965a818`, runs/signoff_clean_a.rst):
+the whole runs lane-a-clean-2, top-a-clean-2, lane-b-2 and top-b-2, the
+release runs lane-a-release and top-a-release, and the own checks
+checks-clean-2 (revision A) and checks-b-2 (revision B). The lane's layout
+and the top's layout up to its finish ECO are those that clean-a-1 built from
+RTL on an empty folder (commit `0f55a3f`); make kept them, since their inputs
+did not change.
 
-| Target | Specification | Revision A | Revision B | Runs |
+| Target | Specification | Revision A (960 MHz) | Revision B (1.0 GHz) | Runs |
 |---|---|---|---|---|
-| Core clock | 960 MHz / 1.0 GHz | lane +181.5 ps setup; top +34.3 ps | lane +139.8 ps; top -11.0 ps on 13 endpoints before its round (not run) | lane-a-clean-1, top-a-clean-1; lane-b-1, top-b-estimate |
-| Hold, every corner | 0 ps | lane +10.8 ps (FF); top +6.7 ps (FF) | lane +10.8 ps (FF) | lane-a-clean-1, top-a-clean-1, lane-b-1 |
-| Flat timing, both levels | every mode and corner | func +34.3 ps setup (SS), +5.8 ps hold (FF); shift +4,398.8 ps, +5.8 ps | not run | checks-clean-1 |
-| Ports against the neighbours' 595 ps | no negative slack | input setup -17.9 ps at SS on `corr_ready`; output hold +81.4 ps (SS), +20.3 ps (FF) | not run | checks-clean-1 |
-| Insertion delay, skew (flat) | 595 ps, 100 ps | 542.8 ps, 81.4 ps at SS; 343.9 ps, 62.7 ps at FF | not run | checks-clean-1 |
-| ECO changes per partition | at most 3% | - | lane 0 of 44,411 (0%); top not run | lane-b-1 |
-| Throughput per lane | one round per 320 cycles | 320 cycles a round sustained, steps at most 1,240 cycles | same RTL | lane-a-clean-1 |
-| Step length, latency | 1,920 and 1,960 cycles | 94 and 110 cycles in the workload | same RTL | lane-a-clean-1 |
-| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | 44,411 | lane-a-clean-1, lane-b-1 |
-| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,543 in the final database | - | top-a-clean-1 |
-| SLVT cells | at most 28% | lane 20.27%; both levels 19.27% of 373,831 | lane 20.27% | lane-b-1, checks-clean-1 |
-| Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-1 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.96%; top `ir` passes, IR sum not run | lane 0.99% | lane-a-clean-1, lane-b-1, top-a-clean-1 |
-| Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-1, coverage-1 |
-| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-1, function-a-4 |
-| DRC, LVS | no judged violation | lane 0, LVS passes; top LVS passes, DRC not ended | lane 0, LVS passes | lane-a-clean-1, lane-b-1, top-a-clean-1 |
-| Scan flush, four-state | every chain; bad input rejected | lane 4 and die 36 chains flush; lane four-state runs pass, the die's not ended | lane: 4 chains and the four-state run pass on the same netlist | checks-clean-1 |
+| Sign-off | SIGNOFF PASS | lane PASS; top PASS in its release run, whole run failed only on a stale pending row | lane PASS, top PASS | lane-a-clean-2, top-a-release, top-a-clean-2; lane-b-2, top-b-2 |
+| Core clock, setup | 0 ps at SS | top +48.1 ps over the die (+131.0 ps on the top's own paths); lane +181.5 ps | top +6.4 ps over the die (+89.4 ps own); lane +139.8 ps | top-a-release, lane-a-clean-2; top-b-2, lane-b-2 |
+| Hold, every corner | 0 ps | top +6.5 ps, lane +10.8 ps (FF) | top +6.5 ps, lane +10.8 ps (FF) | same |
+| Flat timing, both levels | every mode and corner | func +48.1 ps setup (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | func +6.4 ps (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | checks-clean-2, checks-b-2 |
+| Ports against the neighbours' 595 ps | no negative slack | SS setup +46.3 ps, hold +84.0 ps; FF setup +214.5 ps, hold +21.5 ps | SS setup +4.6 ps, hold +84.0 ps; FF setup +172.8 ps, hold +21.5 ps | checks-clean-2, checks-b-2 |
+| Insertion delay, skew (flat) | 595 ps, 100 ps | 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | the same layout: 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | checks-clean-2, checks-b-2 |
+| ECO changes per partition | at most 3% | finish ECO of the top: 198 of 18,539 (1.07%) | 0 at the lane (limit 1,332) and 0 at the top (limit 556) | top-a-eco-2; lane-b-2, top-b-2 |
+| Throughput per lane | one round per 320 cycles | 320 cycles a round sustained, steps at most 1,240 cycles | same RTL | lane-a-clean-2 |
+| Step length, latency | 1,920 and 1,960 cycles | 94 and 110 cycles in the workload | same RTL | lane-a-clean-2 |
+| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | 44,411 | lane-a-clean-2, lane-b-2 |
+| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,545 placed | 18,545 | top-a-release, top-b-2 |
+| SLVT cells | at most 28% | lane 20.27%; both levels 19.31% of 373,833 | the same layout | checks-clean-2, checks-b-2 |
+| Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-2 |
+| Static IR drop | 3% (2% top, 1% lane) | sum 2.72%: top 1.76%, lane 0.96% | sum 2.79%: top 1.80%, lane 0.99% | checks-clean-2, checks-b-2 |
+| Power (TT, workload) | - | top 134.2 mW with 8 lanes at 16.08 mW | 137.6 mW, lanes at 16.48 mW | top-a-release, top-b-2 |
+| Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-2, coverage-1 |
+| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-2, function-a-4 |
+| DRC, LVS | no judged violation | 0 at both levels, LVS passes | 0 at both levels, LVS passes | all four sign-off runs |
+| Scan flush, four-state | every chain; bad input rejected | lane: 4 chains flush; four-state passes on the RTL and on both levels' synthesized and final netlists; die: the flush of 36 chains was still running at this commit | lane: 4 chains flush; four-state passes on both final netlists; die: flush still running at this commit | checks-clean-2, checks-b-2 |
+| Hand-off views | both revisions | `make handoff` wrote GDS, LEF, Liberty and SPEF at three corners, netlist and both modes' SDC of both levels | the same for revision B | clean-a-2 |
 
 ## Closed and open
 
@@ -80,35 +100,46 @@ Closed:
 - The reference model, the RTL of every unit (frozen), and the testbench at
   99% coverage and above the mutant bars at both levels, with the sustained
   throughput run at one record per 320 cycles.
-- The lane of revision A, rebuilt from RTL by the clean run and signed off
-  whole (lane-a-clean-1, SIGNOFF PASS), with the four-state runs on its
-  synthesized and final netlists and the flush of its four chains passing.
-- The lane of revision B: its ECO round finds nothing short of margin at
-  1.0 ns, and its whole run gives SIGNOFF PASS (lane-b-1), with no cell
-  changed against the 3% limit, equivalence and the frozen check passing,
-  and the four-state run and scan flush passing on its netlist.
-- The ECO stage: each database is extracted apart from the round's block,
-  which had cost the rounds' GDS 54,497 wires and vias, and setup is mended
-  by Vt swap and sizing (runs/eco_b.rst).
+- Revision A at both levels: the lane SIGNOFF PASS whole and in its release
+  run, the top SIGNOFF PASS in its release run, and every own check that
+  ended passing, the port check at 595 ps among them (the die's scan flush
+  was still running at this commit) (runs/signoff_clean_a.rst). The two
+  misses of clean-a-1 are mended in the top's finish ECO and recorded by
+  class in runs/top_closure_a.rst: the APB reset synchronizer's clock slew
+  (two clock buffers of its own, eco/clock_reach.tcl) and `corr_ready`'s
+  port setup (the link inputs repaired against the outside registers at
+  595 ps, SLVT along the short paths, eco/budgets.tcl and eco/path_vt.tcl).
+- The netlist freeze of revision A (above).
+- Revision B at 1.0 GHz: both levels SIGNOFF PASS whole with no cell changed
+  against revision A, the `frozen` check and equivalence passing, and flat
+  timing, the port check, insertion and skew, SLVT, IR sum, the lane's scan
+  flush and the four-state runs passing at 1.0 ns (runs/eco_b.rst).
+- The hand-off views of both revisions (`make handoff`, build/handoff/).
 
 Open:
 
-- The top's whole run top-a-clean-1 fails `clocks`: 101.8 ps of clock slew at
-  TT on the two APB reset synchronizer flops (limit 60 ps), already in the
-  flow's finished database. It also failed `crossings` on the scan inputs,
-  which the configuration now lists as static, unread in `func`. Its DRC,
-  routing and levels checks had not ended, so it has no verdict.
-- The flat port check misses input setup by 17.9 ps at SS on `corr_ready`
-  into the frame tracker (checks-clean-1). The finish ECO spent its setup
-  repair on the scan feeds, which the flow times with 100 ps of lead, and
-  left this path. Output hold, which missed by 40.4 ps before, passes.
-- Revision B's top round (`make top-eco-b`) has not run. At 1.0 ns the top
-  of the clean run misses setup by 11.0 ps on 13 endpoints of the ingress
-  dispatch control and the egress (runs/eco_b.rst), well inside the 3% of
-  556 cells. Revision B's top sign-off, flat checks, hand-off views and the
-  release follow it.
-- A round routes every signal net again (91 minutes on the top at ten
-  threads). Routing only the changed nets works once the wires are no
+- The flush of the die's 36 scan chains (both revisions) had not ended when
+  this commit was made; clean-a-1's flush of the die passed on the top's
+  netlist before its finish ECO.
+- Release 1.0 is not declared: three of the four release runs give SIGNOFF PASS (lane-a-release, top-a-release, lane-b-release); the fourth, revision B's top, was still running when this commit was made, so 1.0 rests on no commit yet.
+- top-a-clean-2, the make's own whole run of the revision A top, ended
+  SIGNOFF FAIL on the pending row that its fix had made stale; the release
+  run after the row's removal is the top's signed-off run of revision A.
+- The top's flow stages are date-based, while the lane's are
+  content-stamped. clean-a-2 kept clean-a-1's top layout because the SDC's
+  date was set back in the checkout (its change touched only sign-off's
+  `func` mode). A content stamp for the top's stages is not written.
+- The top's finish ECO repairs to revision B's period where the flow's
+  extraction reads it, and revision B's rounds route again only for a real
+  miss (triggers at 0 ps). Revision B's worst margins are thin: +6.4 ps of
+  setup over the die and +4.6 ps on `corr_ready` against the 595 ps
+  registers, whose path is SLVT all through; the rest of it is the pin's
+  drive and the wire to the frame tracker.
+- In the ECO's own record the FF setup line reads negative (-3.7 ps at A,
+  -45.3 ps at B), because the round keeps the outside registers at 595 ps at
+  FF; the flat port check scales that latency and passes at FF.
+- A round routes every signal net again (122 minutes on the top in
+  clean-a-2). Routing only the changed nets works once the wires are no
   longer rewritten by an extraction in the round's session, but every pass
   of the router still visits the whole die (runs/eco_b.rst).
 - The lane is 44,905 cells, 1.7 times the plan's 26,000, so the die is larger
@@ -119,8 +150,6 @@ Open:
   reset.
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
-- The netlist freeze of revision A is not declared, since the top has not
-  yet given SIGNOFF PASS in a whole run, and release 1.0 is not made.
 
 ## Building
 
@@ -132,7 +161,7 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,coverage` on the lane, the lane through placement with `lane-check`, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; then revision B: ECO rounds on the lane and the top, their whole runs and the own checks at 1.0 ns (several hours) |
+| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top once revision A's final databases exist, their whole runs and the own checks at 1.0 ns, side by side with revision A's runs (clean-a-2: about 4.5 hours from the finish ECO on) |
 | `make release` | `signoff run --release` on both levels of both revisions, after `make signoff` |
 | `make lane-eco-b`, `make top-eco-b` | revision B's ECO rounds (eco/round.tcl) on the revision A databases |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
