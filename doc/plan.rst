@@ -537,10 +537,13 @@ from the routed database by ECO.
 The netlist of revision A is frozen at commit ``965a818``, with the routed
 databases of the clean run clean-a-2 (``build/dec_lane/a/final.odb``,
 ``build/daffodil_dec/a/final.odb``): the lane signed off whole
-(lane-a-clean-2) and the top by its release run (top-a-release), with every
-own check of that commit that ended passing (the die's scan flush was still running at that commit). Revision B starts from these databases.
-Its rounds changed no cell at either level, so revision B's databases are
-revision A's, signed off at 1.0 ns (lane-b-2, top-b-2). The finish ECO of
+(lane-a-clean-2) and the top by its release run (top-a-release), and both
+again whole on the same databases in clean-a-3 (lane-a-clean-3,
+top-a-clean-3), with every own check passing, the flush of every chain at
+both levels among them (checks-clean-3). Revision B starts from these
+databases. Its rounds changed no cell at either level, so revision B's
+databases are revision A's, signed off at 1.0 ns (lane-b-3, top-b-3, and
+the release runs lane-b-release and top-b-release). The finish ECO of
 revision A repairs setup to revision B's period, so that revision B's rounds
 have nothing to mend where sign-off's extraction reads slack.
 

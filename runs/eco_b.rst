@@ -182,3 +182,25 @@ and the four-state runs on the lane's and the die's final netlists pass.
 The worst flat setup path at SS runs from ``u_rec_ingress.head_lane[6]`` to
 ``u_rec_ingress.gen_lane[5].u_dispatch_control.q[0]`` (+6.4 ps), the class
 that missed by 11.0 ps before revision A's finish ECO.
+
+Revision B again in clean-a-3, and its release
+----------------------------------------------
+
+clean-a-3 (runs/signoff_clean_a.rst, Third pass) ran both rounds again,
+since the lane's finish step had dated them out. Neither found a path short
+at its triggers, changed a cell or routed a net, and the netlists and lane
+views they wrote equal clean-a-2's byte for byte.
+
+=================================  ==================================================
+Run                                Verdict
+=================================  ==================================================
+lane-b-3 (lane-b-full)             ``SIGNOFF PASS dec_lane-b: 29 passed``
+top-b-3 (top-b-full)               ``SIGNOFF PASS daffodil_dec-b: 30 passed``
+lane-b-release (``--release``)     ``SIGNOFF PASS dec_lane-b: 30 passed``, release true
+top-b-release (``--release``)      ``SIGNOFF PASS daffodil_dec-b: 31 passed``, release true
+=================================  ==================================================
+
+top-b-release reads the same figures as top-b-2 (setup +6.4 ps, hold
++6.5 ps, 137.6 mW, 0 cells changed, 17,270 timed endpoints), and its
+``frozen`` check passes against revision A's DEF. The flat checks of
+checks-b-3 are in runs/signoff_clean_a.rst.

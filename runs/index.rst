@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run that decided something. Figures are at the slow corner
+Each row is one run that decided something. W is the window depth in rounds (8 from the
+trial netlist on). Figures are at the slow corner
 (SS, 0.63 V, 100 C) with the flow's own parasitics estimate unless the record
 says otherwise. WNS and TNS are setup figures at 1.0 ns, the revision B period.
 A dash means that the stage was not reached.
@@ -38,15 +39,24 @@ lane-b-1                   8       sign-off   +139.8      0        +10.8   0    
 top-a-clean-1              8       sign-off   -11.0       -86.1    +6.7    0         -    -            signoff_clean_a.rst
 checks-clean-1             8       flat       +34.3 (A)   0        +5.8    -         -    -            signoff_clean_a.rst
 top-b-estimate             8       GDS        -11.0       -86.1    -       -         -    -            eco_b.rst
-top-a-eco-2                10      GDS        +4.6        0        +7.4    0         0    -            top_closure_a.rst
-lane-a-clean-2             5       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
-top-a-clean-2              5       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
-top-a-release              5       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
-top-b-round1               10      GDS        +4.6        0        +7.6    0         0    -            eco_b.rst
-lane-b-2                   5       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
-top-b-2                    5       sign-off   +6.4        0        +6.5    0         0    2,937        eco_b.rst
-checks-clean-2             2       flat       +48.1 (A)   0        +5.9    -         -    -            signoff_clean_a.rst
-checks-b-2                 2       flat       +6.4        0        +5.9    -         -    -            signoff_clean_a.rst
+top-a-eco-2                8       GDS        +4.6        0        +7.4    0         0    -            top_closure_a.rst
+lane-a-clean-2             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
+top-a-clean-2              8       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
+top-a-release              8       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
+top-b-round1               8       GDS        +4.6        0        +7.6    0         0    -            eco_b.rst
+lane-b-2                   8       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
+top-b-2                    8       sign-off   +6.4        0        +6.5    0         0    2,937        eco_b.rst
+checks-clean-2             8       flat       +48.1 (A)   0        +5.9    -         -    -            signoff_clean_a.rst
+checks-b-2                 8       flat       +6.4        0        +5.9    -         -    -            signoff_clean_a.rst
+lane-a-clean-3             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
+top-a-clean-3              8       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        signoff_clean_a.rst
+lane-b-3                   8       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
+top-b-3                    8       sign-off   +6.4        0        +6.5    0         0    2,937        eco_b.rst
+lane-a-release             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        signoff_clean_a.rst
+lane-b-release             8       sign-off   +139.8      0        +10.8   0         0    5,818        eco_b.rst
+top-b-release              8       sign-off   +6.4        0        +6.5    0         0    2,937        eco_b.rst
+checks-clean-3             8       flat       +48.1 (A)   0        +5.9    -         -    -            signoff_clean_a.rst
+checks-b-3                 8       flat       +6.4        0        +5.9    -         -    -            signoff_clean_a.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -80,3 +90,9 @@ where the top's figures are the worst over the die with the lanes' views;
 top-a-release is the release run of the revision A top on the same
 databases. checks-clean-2 and checks-b-2 are the flat checks of revisions A
 and B on those runs.
+
+Rows of clean-a-3: lane-a-clean-3, top-a-clean-3, lane-b-3 and top-b-3 are
+the third pass's whole runs on clean-a-2's databases, and checks-clean-3 and
+checks-b-3 its flat checks; every figure equals clean-a-2's. lane-a-release,
+top-a-release, lane-b-release and top-b-release are the release runs on the
+same databases, on which release 1.0 rests with clean-a-3.

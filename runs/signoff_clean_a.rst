@@ -1,10 +1,14 @@
-Clean sign-off runs (clean-a-1, clean-a-2)
-==========================================
+Clean sign-off runs (clean-a-1, clean-a-2, clean-a-3)
+=====================================================
 
 clean-a-1 rebuilt both levels from RTL on an empty build folder. clean-a-2
 is the second ``make signoff`` in the same clean checkout and build folder,
 after the finish ECO was rewritten; it redid the top's finish ECO and
-everything after it, and both revisions' sign-off. Its record is at the end.
+everything after it, and both revisions' sign-off. clean-a-3, the third
+``make signoff`` there (2026-12-25), rebuilt no stage of revision A, ran
+revision B's rounds again without a change, and ran every sign-off run and
+own check again, beside the last release run. Their records are at
+the end.
 
 ``make -j2 signoff`` was started at 15:02 on a fresh clone of commit
 ``0f55a3f`` with an empty build folder and an empty ``HOME``, eight threads a
@@ -255,3 +259,116 @@ the die's 36 chains at both revisions was still running when this record was
 committed. The port check at 595 ps now passes at both revisions; the
 revision A top's ``corr_ready`` path, 17.9 ps short in checks-clean-1, reads
 +46.3 ps.
+
+
+Third pass (clean-a-3) and the release runs
+-------------------------------------------
+
+``make signoff SIGNOFF_CORES=5`` was started at 04:53 on 2026-12-25 in the same clean
+checkout, moved to commit ``75890fc``, on the same build folder. Since
+``965a818`` the checkout had changed only records, docs and the pending list
+(emptied at ``5c9068b``), so no stage of either level ran again, and make
+redid the four whole sign-off runs and the own checks.
+
+The make was started without ``-j``, so it took revision A's half first and
+would have started revision B's only after revision A's checks. At 05:53,
+with lane-a-clean-3 passed and the top's whole run under way, the two outer
+make processes were stopped by their ids and that sign-off run left to go on.
+Revision B's half was started as ``make -o signoff-lane -o lane-views
+signoff-b SIGNOFF_CORES=5``: the two ``-o`` keep make from copying revision
+A's lane files again while revision A's top run reads them. Revision A's own
+checks were started once top-a-clean-3 ended, as ``make -k checks-sta
+four-state scan-flush lane-check``, and at 07:14 again with ``-j3`` so that
+the flat timing sessions and simulations run side by side. At 07:13 revision
+B's make was stopped the same way while top-b-3 ran on, its simulations were
+started at once (``make -k four-state-lane-final four-state-top-final
+scan-flush`` with revision B's settings) and its flat timing after top-b-3
+(``make -k checks-sta`` with revision B's settings). Each of these is a part
+of the recipe of ``signoff-a`` or ``signoff-b``, with the same settings.
+
+The lane's finish step copies its database at every make, which made the
+revision A lane database newer than revision B's rounds, so both rounds ran
+again. The lane's round and the top's round found nothing short, changed no
+cell and routed nothing; the lane's three Liberty views and the top's final
+netlist they wrote are byte-equal with the hand-off copies of clean-a-2, and
+both levels' GDS differ from those copies only in the dates of the library
+and structure headers (every other GDS record equal, compared record by
+record with a short Python script run by hand, not committed).
+
+=====================================  ==========================================================
+Run                                    Verdict
+=====================================  ==========================================================
+lane-a-clean-3 (lane-full)             ``SIGNOFF PASS dec_lane-a: 28 passed``
+top-a-clean-3 (top-full)               ``SIGNOFF PASS daffodil_dec-a: 29 passed``
+lane-b-3 (lane-b-full)                 ``SIGNOFF PASS dec_lane-b: 29 passed``
+top-b-3 (top-b-full)                   ``SIGNOFF PASS daffodil_dec-b: 30 passed``
+lane-a-release (``--release``)         ``SIGNOFF PASS dec_lane-a: 29 passed``, release true
+top-a-release (``--release``)          ``SIGNOFF PASS daffodil_dec-a: 30 passed``, release true
+lane-b-release (``--release``)         ``SIGNOFF PASS dec_lane-b: 30 passed``, release true
+top-b-release (``--release``)          ``SIGNOFF PASS daffodil_dec-b: 31 passed``, release true
+=====================================  ==========================================================
+
+The whole runs list ``record`` as not applicable, since they write the
+figures (``--record``) rather than compare them; the release runs compare
+them and pass. Every figure that the four whole runs wrote to runs/signoff.csv
+equals clean-a-2's, so the file is unchanged. The first three release runs
+ran after clean-a-2 from a checkout at ``5c9068b``; the first try of
+top-b-release stopped with the machine's session after its ``rtl`` check, and
+it was run again whole from 04:54 to 06:41 beside clean-a-3, at ``-j 5``. Its
+``drc`` check cuts the GDS into windows at its start; revision B's top round
+wrote the GDS again at about 06:10 with the same content apart from the
+dates in its headers, and the run's recorded input hashes match the files as they
+are now.
+
+Own checks of clean-a-3 (checks-clean-3 for revision A, checks-b-3 for B)::
+
+  revision A (make -j3 -k checks-sta four-state scan-flush lane-check)
+  SLVT 19.31% of 373833 standard cells (at most 28%), lane utilization 50.4%  PASS
+  IR sum 19.03 mV = 2.72% (at most 3%), top 12.31 mV = 1.76% (at most 2%), lane 6.72 mV = 0.96% (at most 1%) of 700 mV  PASS
+  FOUR STATE PASS
+  FOUR STATE PASS
+  FOUR STATE PASS
+  FOUR STATE PASS
+  SCAN FLUSH PASS dec_lane: 4 chains of 1034 to 1035 flops, 1123 shift cycles
+  FOUR STATE PASS
+  func  SS  setup     48.1 ps  hold     28.0 ps  PASS
+  func  FF  setup    255.2 ps  hold      5.9 ps  PASS
+  shift SS  setup   4401.1 ps  hold     28.0 ps  PASS
+  shift FF  setup   4613.8 ps  hold      5.9 ps  PASS
+  SS  insertion  543.5 ps (at most 595)  skew   81.2 ps (at most 100)  PASS
+  FF  insertion  344.2 ps (at most 595)  skew   62.9 ps (at most 100)  PASS
+  SS  ports  setup    46.3 ps  hold    84.0 ps  outside latency 595.0 ps  PASS
+  FF  ports  setup   214.5 ps  hold    21.5 ps  outside latency 376.8 ps  PASS
+  SCAN FLUSH PASS daffodil_dec: 36 chains of 59 to 1279 flops, 1367 shift cycles
+
+  revision B (checks-sta, four-state-lane-final, four-state-top-final, scan-flush)
+  SLVT 19.31% of 373833 standard cells (at most 28%), lane utilization 50.4%  PASS
+  IR sum 19.53 mV = 2.79% (at most 3%), top 12.61 mV = 1.80% (at most 2%), lane 6.92 mV = 0.99% (at most 1%) of 700 mV  PASS
+  func  SS  setup      6.4 ps  hold     28.0 ps  PASS
+  func  FF  setup    213.6 ps  hold      5.9 ps  PASS
+  shift SS  setup   4401.1 ps  hold     28.0 ps  PASS
+  shift FF  setup   4613.8 ps  hold      5.9 ps  PASS
+  SS  insertion  543.5 ps (at most 595)  skew   81.2 ps (at most 100)  PASS
+  FF  insertion  344.2 ps (at most 595)  skew   62.9 ps (at most 100)  PASS
+  SS  ports  setup     4.6 ps  hold    84.0 ps  outside latency 595.0 ps  PASS
+  FF  ports  setup   172.8 ps  hold    21.5 ps  outside latency 376.8 ps  PASS
+  FOUR STATE PASS
+  FOUR STATE PASS
+  SCAN FLUSH PASS dec_lane: 4 chains of 1034 to 1035 flops, 1123 shift cycles
+  SCAN FLUSH PASS daffodil_dec: 36 chains of 59 to 1279 flops, 1367 shift cycles
+
+Each four-state run's log (run.log in its folder) ends ``FOUR STATE
+PASS``: revision A's RTL run (220 records, 176 of 176 correction words, 6,463
+core and 676 APB cycles), the lane's synthesized and final netlists (12
+records, 2 of 2 steps, 8 of 8 correction words each) and the die's
+synthesized and final netlists (96 records, 64 of 64 correction words, 1,530
+core and 162 APB cycles each), and revision B's lane and die final netlists
+with the same counts. Every own check passes at both revisions, the flush of
+the die's 36 chains among them: it took 39 minutes at
+each revision (07:30 to 08:09 and 07:22 to 08:01), under the simulation
+time-out of 60 minutes. The lane check ended with
+``check_floorplan: all passed``. Every figure equals clean-a-2's.
+
+clean-a-3 took 3 hours 20 minutes, from 04:53 to 08:13. The top's whole
+runs, at five threads each beside the other work, ended their DRC 5,567 s
+(revision A) and 5,096 s (revision B) after they started; the lanes' runs ended theirs at 2,010 s and 1,952 s.

@@ -10,31 +10,39 @@ ASAP7 with OpenROAD-flow-scripts, revision A at 960 MHz and revision B at
 
 ![Routed die](runs/daffodil_dec_routed.png)
 
-The routed die of the clean run (clean-a-1, before its finish ECO), metal
-layers M2 to M9 drawn by scripts/gds_png.py: two rows of four lanes about the
-spine, the power mesh on M8 and M9 over all of it.
+The routed die of revision A (and B) after the top's finish ECO of
+clean-a-2, metal layers M2 to M9 drawn by scripts/gds_png.py from
+`build/daffodil_dec/a/final.gds`: two rows of four lanes about the spine,
+the power mesh on M8 and M9 over all of it.
 
-**Status: both revisions signed off at both levels; release 1.0 not yet
-declared.** One `make signoff` in a clean checkout (clean-a-2, commit
-`965a818`, on the build folder of clean-a-1, which had rebuilt both levels
-from RTL on an empty folder; runs/signoff_clean_a.rst) gives:
+**Status: release 1.0.** Both revisions are signed off at both levels, and
+`signoff run --release` gives SIGNOFF PASS with `release: true` on every
+level of both revisions. The figures below come from the clean run
+clean-a-3 (checkout at commit `75890fc`, runs/signoff_clean_a.rst), the
+third `make signoff` in the clean checkout whose first pass (clean-a-1)
+rebuilt both levels from RTL on an empty build folder and whose second
+(clean-a-2, commit `965a818`) rebuilt the top's finish ECO and revision B's
+rounds. clean-a-3 was started as one `make signoff` and split by hand into
+its revision A and revision B parts, so that they ran side by side (the
+commands are in the record):
 
-- revision A: the lane SIGNOFF PASS (lane-a-clean-2) and the top's whole run
-  28 checks passed with one miss, a pending row that nothing failed under
-  any more (`clocks`, the APB synchronizer's clock slew that the finish ECO
-  mended). With the row removed (`5c9068b`), the release runs give SIGNOFF
-  PASS at both levels (lane-a-release, top-a-release).
-- revision B at 1.0 GHz: SIGNOFF PASS at both levels (lane-b-2, top-b-2),
-  with no cell changed against revision A at either level, since revision
-  A's finish ECO already repaired the top to revision B's period.
-- the own checks of both revisions: flat timing at every mode and corner,
-  flat insertion and skew, the port check at 595 ps, SLVT share, IR sum,
-  scan flush and the four-state runs (figures below; every one that ended passes; the flush of the die's 36 chains, at both revisions, was still running when this commit was made).
+- revision A: SIGNOFF PASS at the lane (lane-a-clean-3, 28 checks passed)
+  and the top (top-a-clean-3, 29 passed), both whole runs with `--record`.
+- revision B at 1.0 GHz: SIGNOFF PASS at the lane (lane-b-3, 29 passed) and
+  the top (top-b-3, 30 passed), with no cell changed against revision A at either
+  level, since revision A's finish ECO already repaired the top to revision
+  B's period.
+- the own checks of both revisions (checks-clean-3, checks-b-3): flat timing
+  at every mode and corner, flat insertion and skew, the port check at
+  595 ps, SLVT share, IR sum, scan flush of every chain at both levels and
+  the four-state runs (figures below).
+- the release runs lane-a-release, top-a-release, lane-b-release (checkout
+  at `5c9068b`, which differs from `75890fc` only in records and docs) and
+  top-b-release (`75890fc`), all on clean-a-2's databases.
 
-Revision B's release runs: the lane's gives SIGNOFF PASS (lane-b-release); the top's was still running when this commit was made. The netlist freeze of revision A is
-declared below. The top's flow stages are date-based, not content-stamped as
-the lane's are (see Open).
-
+Release 1.0 rests on commit `75890fc` and the runs clean-a-3,
+lane-a-release, top-a-release, lane-b-release and top-b-release. What stays
+open is listed under Closed and open.
 
 ## RTL and netlist freeze
 
@@ -52,42 +60,45 @@ outlines are fixed with the freeze:
 The netlist of revision A is frozen at commit `965a818`, with the routed
 databases of the clean run clean-a-2 (`build/dec_lane/a/final.odb` and
 `build/daffodil_dec/a/final.odb`), signed off by lane-a-clean-2 and
-top-a-release, with every own check that had ended passing (the die's scan flush was still running). Revision B starts from them, and
+top-a-release, and again whole by lane-a-clean-3 and top-a-clean-3 with
+every own check passing (checks-clean-3). Revision B starts from them, and
 its rounds changed no cell (doc/plan.rst, Floorplan).
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from clean-a-2 (commit `965a818`, runs/signoff_clean_a.rst):
-the whole runs lane-a-clean-2, top-a-clean-2, lane-b-2 and top-b-2, the
-release runs lane-a-release and top-a-release, and the own checks
-checks-clean-2 (revision A) and checks-b-2 (revision B). The lane's layout
-and the top's layout up to its finish ECO are those that clean-a-1 built from
-RTL on an empty folder (commit `0f55a3f`); make kept them, since their inputs
-did not change.
+Figures come from clean-a-3 (checkout at commit `75890fc`,
+runs/signoff_clean_a.rst): the whole runs lane-a-clean-3, top-a-clean-3,
+lane-b-3 and top-b-3, the release runs, and the own checks checks-clean-3
+(revision A) and checks-b-3 (revision B). clean-a-3 ran on the databases of
+clean-a-2 (commit `965a818`): the lane's layout and the top's layout up to
+its finish ECO are those that clean-a-1 built from RTL on an empty folder
+(commit `0f55a3f`), and the top's finish ECO and revision B's rounds are
+clean-a-2's. Every sign-off figure of clean-a-3 equals clean-a-2's
+(runs/signoff.csv is written again unchanged).
 
 | Target | Specification | Revision A (960 MHz) | Revision B (1.0 GHz) | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | lane PASS; top PASS in its release run, whole run failed only on a stale pending row | lane PASS, top PASS | lane-a-clean-2, top-a-release, top-a-clean-2; lane-b-2, top-b-2 |
-| Core clock, setup | 0 ps at SS | top +48.1 ps over the die (+131.0 ps on the top's own paths); lane +181.5 ps | top +6.4 ps over the die (+89.4 ps own); lane +139.8 ps | top-a-release, lane-a-clean-2; top-b-2, lane-b-2 |
+| Sign-off | SIGNOFF PASS | lane PASS, top PASS, whole and in the release runs | lane PASS, top PASS, whole and in the release runs | lane-a-clean-3, top-a-clean-3, lane-a-release, top-a-release; lane-b-3, top-b-3, lane-b-release, top-b-release |
+| Core clock, setup | 0 ps at SS | top +48.1 ps over the die (+131.0 ps on the top's own paths); lane +181.5 ps | top +6.4 ps over the die (+89.4 ps own); lane +139.8 ps | top-a-clean-3, lane-a-clean-3; top-b-3, lane-b-3 |
 | Hold, every corner | 0 ps | top +6.5 ps, lane +10.8 ps (FF) | top +6.5 ps, lane +10.8 ps (FF) | same |
-| Flat timing, both levels | every mode and corner | func +48.1 ps setup (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | func +6.4 ps (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | checks-clean-2, checks-b-2 |
-| Ports against the neighbours' 595 ps | no negative slack | SS setup +46.3 ps, hold +84.0 ps; FF setup +214.5 ps, hold +21.5 ps | SS setup +4.6 ps, hold +84.0 ps; FF setup +172.8 ps, hold +21.5 ps | checks-clean-2, checks-b-2 |
-| Insertion delay, skew (flat) | 595 ps, 100 ps | 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | the same layout: 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | checks-clean-2, checks-b-2 |
-| ECO changes per partition | at most 3% | finish ECO of the top: 198 of 18,539 (1.07%) | 0 at the lane (limit 1,332) and 0 at the top (limit 556) | top-a-eco-2; lane-b-2, top-b-2 |
-| Throughput per lane | one round per 320 cycles | 320 cycles a round sustained, steps at most 1,240 cycles | same RTL | lane-a-clean-2 |
-| Step length, latency | 1,920 and 1,960 cycles | 94 and 110 cycles in the workload | same RTL | lane-a-clean-2 |
-| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | 44,411 | lane-a-clean-2, lane-b-2 |
-| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,545 placed | 18,545 | top-a-release, top-b-2 |
-| SLVT cells | at most 28% | lane 20.27%; both levels 19.31% of 373,833 | the same layout | checks-clean-2, checks-b-2 |
-| Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-2 |
-| Static IR drop | 3% (2% top, 1% lane) | sum 2.72%: top 1.76%, lane 0.96% | sum 2.79%: top 1.80%, lane 0.99% | checks-clean-2, checks-b-2 |
-| Power (TT, workload) | - | top 134.2 mW with 8 lanes at 16.08 mW | 137.6 mW, lanes at 16.48 mW | top-a-release, top-b-2 |
-| Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-2, coverage-1 |
-| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-2, function-a-4 |
+| Flat timing, both levels | every mode and corner | func +48.1 ps setup (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | func +6.4 ps (SS), +5.9 ps hold (FF); shift +4,401.1 ps, +5.9 ps | checks-clean-3, checks-b-3 |
+| Ports against the neighbours' 595 ps | no negative slack | SS setup +46.3 ps, hold +84.0 ps; FF setup +214.5 ps, hold +21.5 ps | SS setup +4.6 ps, hold +84.0 ps; FF setup +172.8 ps, hold +21.5 ps | checks-clean-3, checks-b-3 |
+| Insertion delay, skew (flat) | 595 ps, 100 ps | 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | the same layout: 543.5 ps, 81.2 ps at SS; 344.2 ps, 62.9 ps at FF | checks-clean-3, checks-b-3 |
+| ECO changes per partition | at most 3% | finish ECO of the top: 198 of 18,539 (1.07%) | 0 at the lane (limit 1,332) and 0 at the top (limit 556) | top-a-eco-2; lane-b-3, top-b-3 |
+| Throughput per lane | one round per 320 cycles | 320 cycles a round sustained, steps at most 1,240 cycles | same RTL | lane-a-clean-3 |
+| Step length, latency | 1,920 and 1,960 cycles | 94 and 110 cycles in the workload | same RTL | lane-a-clean-3 |
+| Cells per lane | about 26,000 (limit 52,000) | 44,905 synthesized, 44,411 placed | 44,411 | lane-a-clean-3, lane-b-3 |
+| Top's own cells | about 12,000 (limit 24,000) | 16,179 synthesized, 18,545 placed | 18,545 | top-a-clean-3, top-b-3 |
+| SLVT cells | at most 28% | lane 20.27%; both levels 19.31% of 373,833 | the same layout | checks-clean-3, checks-b-3 |
+| Lane utilization | 53% at start | 50.8% routed | 50.8% | lane-a-clean-3 |
+| Static IR drop | 3% (2% top, 1% lane) | sum 2.72%: top 1.76%, lane 0.96% | sum 2.79%: top 1.80%, lane 0.99% | checks-clean-3, checks-b-3 |
+| Power (TT, workload) | - | top 134.2 mW with 8 lanes at 16.08 mW | 137.6 mW, lanes at 16.48 mW | top-a-clean-3, top-b-3 |
+| Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-clean-3, coverage-1 |
+| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 | same RTL | lane-a-clean-3, function-a-4 |
 | DRC, LVS | no judged violation | 0 at both levels, LVS passes | 0 at both levels, LVS passes | all four sign-off runs |
-| Scan flush, four-state | every chain; bad input rejected | lane: 4 chains flush; four-state passes on the RTL and on both levels' synthesized and final netlists; die: the flush of 36 chains was still running at this commit | lane: 4 chains flush; four-state passes on both final netlists; die: flush still running at this commit | checks-clean-2, checks-b-2 |
+| Scan flush, four-state | every chain; bad input rejected | lane: 4 chains flush (1,123 shift cycles); die: 36 chains flush (1,367 shift cycles); four-state passes on the RTL and on both levels' synthesized and final netlists | lane and die: every chain flushes; four-state passes on both final netlists | checks-clean-3, checks-b-3 |
 | Hand-off views | both revisions | `make handoff` wrote GDS, LEF, Liberty and SPEF at three corners, netlist and both modes' SDC of both levels | the same for revision B | clean-a-2 |
 
 ## Closed and open
@@ -100,35 +111,41 @@ Closed:
 - The reference model, the RTL of every unit (frozen), and the testbench at
   99% coverage and above the mutant bars at both levels, with the sustained
   throughput run at one record per 320 cycles.
-- Revision A at both levels: the lane SIGNOFF PASS whole and in its release
-  run, the top SIGNOFF PASS in its release run, and every own check that
-  ended passing, the port check at 595 ps among them (the die's scan flush
-  was still running at this commit) (runs/signoff_clean_a.rst). The two
-  misses of clean-a-1 are mended in the top's finish ECO and recorded by
-  class in runs/top_closure_a.rst: the APB reset synchronizer's clock slew
-  (two clock buffers of its own, eco/clock_reach.tcl) and `corr_ready`'s
-  port setup (the link inputs repaired against the outside registers at
-  595 ps, SLVT along the short paths, eco/budgets.tcl and eco/path_vt.tcl).
+- Revision A at both levels: SIGNOFF PASS whole at the lane and the top
+  (lane-a-clean-3, top-a-clean-3) and in the release runs, with every own
+  check passing, the port check at 595 ps and the flush of every chain among
+  them (runs/signoff_clean_a.rst). The two misses of clean-a-1 are mended in
+  the top's finish ECO and recorded by class in runs/top_closure_a.rst: the
+  APB reset synchronizer's clock slew (two clock buffers of its own,
+  eco/clock_reach.tcl) and `corr_ready`'s port setup (the link inputs
+  repaired against the outside registers at 595 ps, SLVT along the short
+  paths, eco/budgets.tcl and eco/path_vt.tcl).
 - The netlist freeze of revision A (above).
-- Revision B at 1.0 GHz: both levels SIGNOFF PASS whole with no cell changed
-  against revision A, the `frozen` check and equivalence passing, and flat
-  timing, the port check, insertion and skew, SLVT, IR sum, the lane's scan
-  flush and the four-state runs passing at 1.0 ns (runs/eco_b.rst).
-- The hand-off views of both revisions (`make handoff`, build/handoff/).
+- Revision B at 1.0 GHz: both levels SIGNOFF PASS whole (lane-b-3, top-b-3)
+  and in the release runs, with no cell changed against revision A, the
+  `frozen` check and equivalence passing, and every own check passing at
+  1.0 ns (runs/eco_b.rst).
+- The hand-off views of both revisions (`make handoff`, build/handoff/,
+  built in the clean checkout after clean-a-2).
+- Release 1.0 (above).
+- The pending list is empty.
 
 Open:
 
-- The flush of the die's 36 scan chains (both revisions) had not ended when
-  this commit was made; clean-a-1's flush of the die passed on the top's
-  netlist before its finish ECO.
-- Release 1.0 is not declared: three of the four release runs give SIGNOFF PASS (lane-a-release, top-a-release, lane-b-release); the fourth, revision B's top, was still running when this commit was made, so 1.0 rests on no commit yet.
-- top-a-clean-2, the make's own whole run of the revision A top, ended
-  SIGNOFF FAIL on the pending row that its fix had made stale; the release
-  run after the row's removal is the top's signed-off run of revision A.
 - The top's flow stages are date-based, while the lane's are
   content-stamped. clean-a-2 kept clean-a-1's top layout because the SDC's
   date was set back in the checkout (its change touched only sign-off's
   `func` mode). A content stamp for the top's stages is not written.
+- The lane's finish step copies its database at every make, so revision B's
+  rounds, which depend on that file's date, run again at each `make signoff`
+  (about ten minutes in clean-a-3, with no cell changed and the same netlist
+  and views written).
+- The flush of the die's 36 chains takes 39 minutes a revision
+  (clean-a-3), against the simulation time-out of 60 minutes
+  (`SIM_TIMEOUT`); on a slower machine it could time out and fail.
+- `make signoff` puts revision A's and revision B's halves side by side only
+  with `-j2`; clean-a-3 was started without it and was split by hand
+  (runs/signoff_clean_a.rst).
 - The top's finish ECO repairs to revision B's period where the flow's
   extraction reads it, and revision B's rounds route again only for a real
   miss (triggers at 0 ps). Revision B's worst margins are thin: +6.4 ps of
@@ -150,6 +167,8 @@ Open:
   reset.
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
+- The SRAM macros have typical views only; their slow and fast timing is
+  estimated (doc/integration.rst).
 
 ## Building
 
@@ -161,7 +180,7 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,coverage` on the lane, the lane through placement with `lane-check`, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top once revision A's final databases exist, their whole runs and the own checks at 1.0 ns, side by side with revision A's runs (clean-a-2: about 4.5 hours from the finish ECO on) |
+| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top once revision A's final databases exist, their whole runs and the own checks at 1.0 ns, side by side with revision A's runs when make runs with `-j2` (clean-a-2: about 4.5 hours from the finish ECO on) |
 | `make release` | `signoff run --release` on both levels of both revisions, after `make signoff` |
 | `make lane-eco-b`, `make top-eco-b` | revision B's ECO rounds (eco/round.tcl) on the revision A databases |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
