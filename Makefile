@@ -1,8 +1,12 @@
 BUILD ?= build
 PYTHON ?= python3
-SIGNOFF_CORES ?= 8
 REV ?= a
 
+# threads of each sign-off run, as the release runs used, and of the checks on RTL in CI
+SIGNOFF_CORES ?= 5
+CI_CORES ?= 8
+
+include flow/stamp.mk
 include flow/dec_lane.mk
 include flow/daffodil_dec.mk
 include flow/checks_sta.mk
@@ -21,16 +25,16 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 function-top:
-	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
+	signoff run signoff/daffodil_dec.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
 
 function-lane:
-	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,coverage --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/dec_lane.toml -j $(CI_CORES) --only lock,design,coverage --out $(BUILD)/signoff/ci-lane
 
-early-lane: lane-place
-	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_WORK)/placed.odb --out $(BUILD)/signoff/early-lane
+early-lane: $(LANE_DIR)/placed.odb
+	signoff run signoff/dec_lane.toml -j $(CI_CORES) --early $< --out $(BUILD)/signoff/early-lane
 
-early-top: top-synth
-	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v --out $(BUILD)/signoff/early-top
+early-top: $(TOP_STUB_WORK)/synth.v
+	signoff run signoff/daffodil_dec.toml -j $(CI_CORES) --early $< --out $(BUILD)/signoff/early-top
 
 # The checks on RTL and the flow run side by side, as about 8 and 6 threads.
 ci:
@@ -40,42 +44,67 @@ ci-function: model-test function-lane function-top
 
 ci-flow: lane-check early-lane early-top
 
-# whole sign-off runs, lane first since the top's check 'levels' reads its result
-# A level that fails its run does not stop the other level or the own checks;
-# the verdicts are in each run's report, and the figures go to runs/signoff.csv.
-signoff-lane: lane-views
-	-signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/lane-full
+# whole sign-off runs
+# Each run's report stands for its folder, which the run empties first, so the stamps lie outside it.
+# A level that fails its run does not stop the other level or the own checks; the verdicts are in each
+# run's report, and the figures go to runs/signoff.csv. A run that ends with no report runs again.
+SIGNOFF_RUNS = $(BUILD)/signoff
+SIGNOFF_STAMPS = $(STAMPS)/signoff
+SIGNOFF_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tests/cases/*.hex models/*.sv)) $(wildcard signoff/pending tb/pending)
+signoff_inputs = signoff/$(1).toml signoff/$(2).limits.toml designs/$(2).json constraints/$(2).sdc $(SIGNOFF_SOURCES) \
+  $(addprefix $(BUILD)/$(2)/$(3)/,synth.v final.odb final.gds)
+signoff_lane = $(addprefix $(BUILD)/dec_lane/$(1)/,dec_lane.lef final.gds dec_lane_slow.lib dec_lane_fast.lib dec_lane_typical.lib)
 
-signoff-top: top-final signoff-lane
-	-signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-full
+# run, configuration, design, revision, more inputs, options
+define signoff_run
+$(eval $(call stamp_rule,$(SIGNOFF_STAMPS)/$(1),$(call signoff_inputs,$(2),$(3),$(4)) $(5),$(SIGNOFF_CORES) threads $(6)))
+$(SIGNOFF_RUNS)/$(1)/report.json: $(SIGNOFF_STAMPS)/$(1)
+	-signoff run signoff/$(2).toml -j $(SIGNOFF_CORES) $(6) --out $(SIGNOFF_RUNS)/$(1)
+endef
 
-signoff-a: signoff-top
+# the top's check 'levels' reads the lane's run; revision B's runs read revision A's last DEF as the frozen start
+$(eval $(call signoff_run,lane-full,dec_lane,dec_lane,a,,--record))
+$(eval $(call signoff_run,top-full,daffodil_dec,daffodil_dec,a,$(call signoff_lane,a) $(SIGNOFF_RUNS)/lane-full/report.json,--record))
+$(eval $(call signoff_run,lane-b-full,dec_lane_eco,dec_lane,b,$(BUILD)/dec_lane/a/final.def,--record))
+$(eval $(call signoff_run,top-b-full,daffodil_dec_eco,daffodil_dec,b,$(call signoff_lane,b) $(BUILD)/daffodil_dec/a/final.def $(SIGNOFF_RUNS)/lane-b-full/report.json,--record))
+
+signoff-lane: $(SIGNOFF_RUNS)/lane-full/report.json
+signoff-top: $(SIGNOFF_RUNS)/top-full/report.json
+signoff-lane-b: $(SIGNOFF_RUNS)/lane-b-full/report.json
+signoff-top-b: $(SIGNOFF_RUNS)/top-b-full/report.json
+
+# own checks of each revision, in a make of their own since revision B's take other settings
+signoff-a: signoff-lane signoff-top
 	$(MAKE) -k checks-sta four-state scan-flush lane-check
-
-# revision B: ECO rounds on the frozen revision A databases, then the same runs and checks at 1.0 ns
-signoff-lane-b: lane-eco-b signoff-lane
-	-signoff run signoff/dec_lane_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/lane-b-full
-
-signoff-top-b: top-eco-b signoff-lane-b
-	-signoff run signoff/daffodil_dec_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/top-b-full
 
 REV_B_CHECKS = CHECKS_REV=b CHECKS_STA=$(BUILD)/checks/sta-b CHECKS_SIM_REV=b CHECKS_SIM=$(BUILD)/checks-b \
   LANE_SIGNOFF=$(BUILD)/signoff/lane-b-full TOP_SIGNOFF=$(BUILD)/signoff/top-b-full
 
-signoff-b: signoff-top-b
+signoff-b: signoff-lane-b signoff-top-b
 	$(MAKE) -k checks-sta four-state-lane-final four-state-top-final scan-flush $(REV_B_CHECKS)
 
-# Revision B's rounds start from revision A's final databases, which make builds first; its rounds
-# and sign-off runs then go side by side with revision A's sign-off runs and checks.
+# Both revisions go side by side where their files allow: revision B's rounds start once revision A's
+# final databases exist. Three jobs at a time keep the 15 cores busy with the thread counts above.
+SIGNOFF_JOBS ?= 3
 signoff:
-	$(MAKE) -k signoff-a signoff-b
+	$(MAKE) -j$(SIGNOFF_JOBS) -k signoff-a signoff-b
 
-# the release bars on every level of both revisions, after a whole make signoff
+# the release bars on every level of both revisions, two runs at a time
+$(eval $(call signoff_run,lane-release,dec_lane,dec_lane,a,,--release))
+$(eval $(call signoff_run,top-release,daffodil_dec,daffodil_dec,a,$(call signoff_lane,a) $(SIGNOFF_RUNS)/lane-full/report.json,--release))
+$(eval $(call signoff_run,lane-b-release,dec_lane_eco,dec_lane,b,$(BUILD)/dec_lane/a/final.def,--release))
+$(eval $(call signoff_run,top-b-release,daffodil_dec_eco,daffodil_dec,b,$(call signoff_lane,b) $(BUILD)/daffodil_dec/a/final.def $(SIGNOFF_RUNS)/lane-b-full/report.json,--release))
+RELEASE_RUNS = $(addsuffix /report.json,$(addprefix $(SIGNOFF_RUNS)/,lane-release top-release lane-b-release top-b-release))
+
+.PHONY: release-runs
+release-runs: $(RELEASE_RUNS)
+	@for report in $^; do \
+	  printf '%s: ' $$report; $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report; \
+	done
+
 release:
-	signoff run signoff/dec_lane.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/lane-release
-	signoff run signoff/daffodil_dec.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/top-release
-	signoff run signoff/dec_lane_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/lane-b-release
-	signoff run signoff/daffodil_dec_eco.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/top-b-release
+	$(MAKE) -j2 release-runs
+
 include flow/handoff.mk
 include flow/eco.mk
 include flow/mutant_equiv.mk

@@ -24,11 +24,19 @@ FOUR_STATE_SUFFIX = $(if $(FOUR_STATE_BAD),_$(FOUR_STATE_BAD))
 FOUR_STATE_WORK = $(CHECKS_SIM)/four_state$(FOUR_STATE_SUFFIX)
 
 .PHONY: four-state-rtl four-state-lane four-state-top
+FOUR_STATE_MODELS = models/fakeram7_128x64.sv models/fakeram7_64x28.sv
 
 four-state: four-state-rtl four-state-lane four-state-top
 
-four-state-rtl:
+# A run leaves its log's verdict in a file of its own only when it passes, so a failed run is made again.
+CHECKS_SIM_STAMPS = $(CHECKS_SIM)/stamps
+FOUR_STATE_SETTING = case $(FOUR_STATE_CASE), bad input $(FOUR_STATE_BAD), time-out $(SIM_TIMEOUT)
+FOUR_STATE_RTL_INPUTS = $(wildcard rtl/*.sv) $(FOUR_STATE_MODELS) scripts/four_state/prepare_rtl.sh scripts/four_state/four_state_tb.sv \
+  tests/cases/$(FOUR_STATE_CASE).stim.hex tests/cases/$(FOUR_STATE_CASE).exp.hex
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/four_state_rtl$(FOUR_STATE_SUFFIX),$(FOUR_STATE_RTL_INPUTS),$(FOUR_STATE_SETTING)))
+$(FOUR_STATE_WORK)/passed: $(CHECKS_SIM_STAMPS)/four_state_rtl$(FOUR_STATE_SUFFIX)
 	@mkdir -p $(FOUR_STATE_WORK)
+	@rm -f $@
 	scripts/four_state/prepare_rtl.sh $(FOUR_STATE_WORK) $(FOUR_STATE_BAD)
 	timeout $(SIM_TIMEOUT) iverilog -g2012 -s four_state_tb -o $(FOUR_STATE_WORK)/four_state.vvp \
 	  -l $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -c $(FOUR_STATE_WORK)/files.f \
@@ -39,13 +47,15 @@ four-state-rtl:
 	  +stim=tests/cases/$(FOUR_STATE_CASE).stim.hex +expected=tests/cases/$(FOUR_STATE_CASE).exp.hex \
 	  > $(FOUR_STATE_WORK)/run.log 2>&1; status=$$?; \
 	  grep -E '^(FOUR STATE|four-state)' $(FOUR_STATE_WORK)/run.log; \
-	  test $$status -eq 0 && grep -q '^FOUR STATE PASS$$' $(FOUR_STATE_WORK)/run.log
+	  test $$status -eq 0 && grep '^FOUR STATE PASS$$' $(FOUR_STATE_WORK)/run.log > $@.tmp
+	@mv $@.tmp $@
+
+four-state-rtl: $(FOUR_STATE_WORK)/passed
 
 # gate netlists of each stage, the die with the lane netlist in all eight lanes
 FOUR_STATE_STAGES ?= synth final
 FOUR_STATE_LANE_RUNS = $(addprefix four-state-lane-,$(FOUR_STATE_STAGES))
 FOUR_STATE_TOP_RUNS = $(addprefix four-state-top-,$(FOUR_STATE_STAGES))
-FOUR_STATE_MODELS = models/fakeram7_128x64.sv models/fakeram7_64x28.sv
 FOUR_STATE_LANE_BENCH = rtl/dec_pkg.sv scripts/four_state/four_state_lane_tb.sv
 FOUR_STATE_QUIET = 200
 
@@ -58,26 +68,46 @@ four-state-top: $(FOUR_STATE_TOP_RUNS)
 # work folder, testbench, netlists, testbench sources, run options
 define four_state_netlist
 	@mkdir -p $(1)
+	@rm -f $(1)/passed
 	$(PYTHON) scripts/four_state/prepare_netlist.py --kit $(ASAP7_CELL_MODELS) --out $(1) $(if $(FOUR_STATE_BAD),--bad $(FOUR_STATE_BAD)) $(3)
 	timeout $(SIM_TIMEOUT) iverilog -g2012 -DNETLIST -s $(2) -o $(1)/four_state.vvp -c $(1)/files.f \
 	  $(FOUR_STATE_MODELS) $(4) > $(1)/compile.log 2>&1 || { tail -n 20 $(1)/compile.log; exit 1; }
 	@! grep -v -E '$(SIM_KNOWN)' $(1)/compile.log
 	timeout $(SIM_TIMEOUT) vvp -n $(1)/four_state.vvp $(5) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -E '^(FOUR STATE|four-state)' $(1)/run.log; \
-	  test $$status -eq 0 && grep -q '^FOUR STATE PASS$$' $(1)/run.log
+	  test $$status -eq 0 && grep '^FOUR STATE PASS$$' $(1)/run.log > $(1)/passed.tmp
+	@mv $(1)/passed.tmp $(1)/passed
 endef
 
-$(FOUR_STATE_LANE_RUNS): four-state-lane-%:
-	$(call four_state_netlist,$(CHECKS_SIM)/four_state_lane_$*$(FOUR_STATE_SUFFIX),four_state_lane_tb,$(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$*.v,$(FOUR_STATE_LANE_BENCH),)
+FOUR_STATE_NETLIST_INPUTS = $(FOUR_STATE_MODELS) scripts/four_state/prepare_netlist.py
+
+# lane: stage
+define four_state_lane_run
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/four_state_lane_$(1)$(FOUR_STATE_SUFFIX),$(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$(1).v $(FOUR_STATE_LANE_BENCH) $(FOUR_STATE_NETLIST_INPUTS),$(FOUR_STATE_SETTING)))
+$(CHECKS_SIM)/four_state_lane_$(1)$(FOUR_STATE_SUFFIX)/passed: $(CHECKS_SIM_STAMPS)/four_state_lane_$(1)$(FOUR_STATE_SUFFIX)
+	$$(call four_state_netlist,$(CHECKS_SIM)/four_state_lane_$(1)$(FOUR_STATE_SUFFIX),four_state_lane_tb,$(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$(1).v,$(FOUR_STATE_LANE_BENCH),)
+four-state-lane-$(1): $(CHECKS_SIM)/four_state_lane_$(1)$(FOUR_STATE_SUFFIX)/passed
+endef
+$(foreach stage,$(FOUR_STATE_STAGES),$(eval $(call four_state_lane_run,$(stage))))
 
 # the die takes a short stream from reset on every lane, or a vector set of tests/cases
 FOUR_STATE_TOP_CASE ?= short
 
-$(FOUR_STATE_TOP_RUNS): TOP_WORK = $(CHECKS_SIM)/four_state_top_$*$(FOUR_STATE_SUFFIX)
-$(FOUR_STATE_TOP_RUNS): TOP_VECTORS = $(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(TOP_WORK)/short,tests/cases/$(FOUR_STATE_TOP_CASE))
-$(FOUR_STATE_TOP_RUNS): four-state-top-%:
-	$(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(PYTHON) scripts/four_state/short_case.py --out $(TOP_WORK))
-	$(call four_state_netlist,$(TOP_WORK),four_state_tb,$(BUILD)/daffodil_dec/$(CHECKS_SIM_REV)/$*.v $(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$*.v,scripts/four_state/four_state_tb.sv,+stim=$(TOP_VECTORS).stim.hex +expected=$(TOP_VECTORS).exp.hex +quiet=$(FOUR_STATE_QUIET))
+FOUR_STATE_TOP_SETTING = $(FOUR_STATE_SETTING), die case $(FOUR_STATE_TOP_CASE)
+
+# die: stage, work folder, vectors
+define four_state_top_run
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/four_state_top_$(1)$(FOUR_STATE_SUFFIX),$(BUILD)/daffodil_dec/$(CHECKS_SIM_REV)/$(1).v $(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$(1).v \
+  scripts/four_state/four_state_tb.sv scripts/four_state/short_case.py $(FOUR_STATE_NETLIST_INPUTS) \
+  $(if $(filter short,$(FOUR_STATE_TOP_CASE)),,$(3).stim.hex $(3).exp.hex),$(FOUR_STATE_TOP_SETTING)))
+$(2)/passed: $(CHECKS_SIM_STAMPS)/four_state_top_$(1)$(FOUR_STATE_SUFFIX)
+	$(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(PYTHON) scripts/four_state/short_case.py --out $(2))
+	$$(call four_state_netlist,$(2),four_state_tb,$(BUILD)/daffodil_dec/$(CHECKS_SIM_REV)/$(1).v $(BUILD)/dec_lane/$(CHECKS_SIM_REV)/$(1).v,scripts/four_state/four_state_tb.sv,+stim=$(3).stim.hex +expected=$(3).exp.hex +quiet=$(FOUR_STATE_QUIET))
+four-state-top-$(1): $(2)/passed
+endef
+four_state_top_work = $(CHECKS_SIM)/four_state_top_$(1)$(FOUR_STATE_SUFFIX)
+four_state_top_vectors = $(if $(filter short,$(FOUR_STATE_TOP_CASE)),$(call four_state_top_work,$(1))/short,tests/cases/$(FOUR_STATE_TOP_CASE))
+$(foreach stage,$(FOUR_STATE_STAGES),$(eval $(call four_state_top_run,$(stage),$(call four_state_top_work,$(stage)),$(call four_state_top_vectors,$(stage)))))
 
 # shift simulation through every chain of the final netlists
 # The kit's cell models come in RVT only. Each flavour gets a copy with its own
@@ -91,7 +121,8 @@ SCAN_CELL_SOURCES = $(wildcard $(ASAP7_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v) $(ASA
 SCAN_MACROS = models/fakeram7_128x64.sv models/fakeram7_64x28.sv
 SCAN_VTS = R L SL
 
-scan-cells:
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/scan_cells,$(SCAN_CELL_SOURCES),$(SCAN_VTS)))
+$(SCAN_CELLS)/models.f: $(CHECKS_SIM_STAMPS)/scan_cells
 	@rm -rf $(SCAN_CELLS)
 	@mkdir -p $(SCAN_CELLS)
 	@for vt in $(SCAN_VTS); do \
@@ -102,11 +133,15 @@ scan-cells:
 	  done; \
 	done
 	@test $$(cat $(SCAN_CELLS)/*SEQ*_R.v | grep -c 'buf #1') -gt 20
-	@for model in $(SCAN_CELLS)/*.v $(SCAN_MACROS); do echo "-l $$model"; done > $(SCAN_CELLS)/models.f
+	@for model in $(SCAN_CELLS)/*.v $(SCAN_MACROS); do echo "-l $$model"; done > $@.tmp
+	@mv $@.tmp $@
+
+scan-cells: $(SCAN_CELLS)/models.f
 
 # level, top module, chains, netlists, define
 define scan_flush
 	@mkdir -p $(SCAN_WORK)
+	@rm -f $(SCAN_WORK)/$(1)_passed
 	@for netlist in $(4); do test -f $$netlist || { echo "scan flush: no netlist $$netlist"; exit 1; }; done
 	$(PYTHON) scripts/scan_flush/trace_chains.py --top $(2) --chains $(3) --models $(SCAN_CELLS)/models.f \
 	  --table $(SCAN_WORK)/$(1)_chains.txt --flops $(SCAN_WORK)/$(1)_flops.txt $(4) \
@@ -118,17 +153,27 @@ define scan_flush
 	timeout $(SIM_TIMEOUT) vvp -n $(SCAN_WORK)/$(1).vvp +chains=$(SCAN_WORK)/$(1)_chains.txt \
 	  > $(SCAN_WORK)/$(1)_run.log 2>&1; status=$$?; \
 	  grep -E '^SCAN FLUSH|chain [0-9]+: length' $(SCAN_WORK)/$(1)_run.log; \
-	  test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(SCAN_WORK)/$(1)_run.log
+	  test $$status -eq 0 && grep '^SCAN FLUSH PASS' $(SCAN_WORK)/$(1)_run.log > $(SCAN_WORK)/$(1)_passed.tmp
+	@mv $(SCAN_WORK)/$(1)_passed.tmp $(SCAN_WORK)/$(1)_passed
 endef
 
 scan-flush: scan-flush-lane scan-flush-top
 
-scan-flush-lane: SHELL = /bin/bash
-scan-flush-lane: scan-cells
+SCAN_FLUSH_INPUTS = $(SCAN_CELLS)/models.f $(SCAN_MACROS) scripts/scan_flush/scan_flush_tb.sv scripts/scan_flush/trace_chains.py
+SCAN_FLUSH_SETTING = time-out $(SIM_TIMEOUT)
+
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/scan_flush_lane,$(LANE_NETLIST) $(SCAN_FLUSH_INPUTS),$(SCAN_FLUSH_SETTING)))
+$(SCAN_WORK)/lane_passed: SHELL = /bin/bash
+$(SCAN_WORK)/lane_passed: $(CHECKS_SIM_STAMPS)/scan_flush_lane
 	$(call scan_flush,lane,dec_lane,4,$(LANE_NETLIST),)
+
+scan-flush-lane: $(SCAN_WORK)/lane_passed
 
 # the top runs flat with the lane netlist in all eight instances, so the lanes'
 # chains are flushed through the top's ports as well
-scan-flush-top: SHELL = /bin/bash
-scan-flush-top: scan-cells
+$(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/scan_flush_top,$(TOP_NETLIST) $(LANE_NETLIST) $(SCAN_FLUSH_INPUTS),$(SCAN_FLUSH_SETTING)))
+$(SCAN_WORK)/top_passed: SHELL = /bin/bash
+$(SCAN_WORK)/top_passed: $(CHECKS_SIM_STAMPS)/scan_flush_top
 	$(call scan_flush,top,daffodil_dec,36,$(TOP_NETLIST) $(LANE_NETLIST),-DTOP_LEVEL)
+
+scan-flush-top: $(SCAN_WORK)/top_passed

@@ -54,11 +54,18 @@ IR_TOTAL_PCT ?= 3.0
 IR_TOP_PCT ?= 2.0
 IR_LANE_PCT ?= 1.0
 
-.PHONY: flat-timing clock-insertion port-check slvt-share ir-sum checks-sta checks-sta-force
+.PHONY: flat-timing clock-insertion port-check slvt-share ir-sum checks-sta
 
 checks-sta: flat-timing clock-insertion port-check slvt-share ir-sum
 
-checks-sta-force:
+# Each report is made again when the content of what it reads changes. A whole run's report stands for
+# its folder, whose netlists and parasitics the flat sessions read.
+CHECKS_STA_STAMPS = $(CHECKS_STA)/stamps
+CHECKS_STA_RUNS = $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+CHECKS_FLAT_SETTING = revision $(CHECKS_REV), insertion $(CLOCK_INSERTION_LIMIT), skew $(CLOCK_SKEW_LIMIT), \
+  outside cap $(PORT_OUTSIDE_CAP), lanes $(LANE_COUNT)
+$(eval $(call stamp_rule,$(CHECKS_STA_STAMPS)/flat,$(CHECKS_STA_RUNS) $(FLAT_SDC) \
+  scripts/flat_timing.tcl scripts/clock_insertion.tcl scripts/port_check.tcl,$(CHECKS_FLAT_SETTING)))
 
 # the first line of each session's report, and a miss if any line is not a pass
 define summarize
@@ -67,7 +74,7 @@ define summarize
 	@! grep -q -v ' PASS$$' $(1)
 endef
 
-$(CHECKS_STA)/flat_%.rpt: checks-sta-force
+$(CHECKS_STA)/flat_%.rpt: $(CHECKS_STA_STAMPS)/flat
 	@mkdir -p $(CHECKS_STA)
 	@rm -f $@ $(if $(filter $(CLOCK_MODE),$(word 1,$(subst _, ,$*))),$(CHECKS_STA)/clock_$(word 2,$(subst _, ,$*)).rpt $(CHECKS_STA)/port_$(word 2,$(subst _, ,$*)).rpt)
 	@echo "flat timing $*: $(FLAT_TOP_NETLIST) with $(FLAT_LANE_NETLIST), log in $(CHECKS_STA)/flat_$*.log"
@@ -99,17 +106,30 @@ $(CHECKS_STA)/port_%.rpt: $(CHECKS_STA)/flat_$(CLOCK_MODE)_%.rpt
 port-check: $(PORT_REPORTS)
 	$(call summarize,$(CHECKS_STA)/port_check.rpt,$^)
 
-slvt-share:
-	@mkdir -p $(CHECKS_STA)
-	@rm -f $(CHECKS_STA)/slvt_share.rpt
+CHECKS_SLVT_SETTING = limit $(SLVT_LIMIT), lanes $(LANE_COUNT)
+$(eval $(call stamp_rule,$(CHECKS_STA_STAMPS)/slvt,$(LANE_FINAL_DB) $(TOP_FINAL_DB) scripts/slvt_share.tcl,$(CHECKS_SLVT_SETTING)))
+$(CHECKS_STA)/slvt_share.rpt: $(CHECKS_STA_STAMPS)/slvt
+	@rm -f $@
 	@LANE_DB=$(LANE_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) LANE_COUNT=$(LANE_COUNT) SLVT_LIMIT=$(SLVT_LIMIT) \
-	SLVT_REPORT=$(CHECKS_STA)/slvt_share.rpt \
+	SLVT_REPORT=$@ \
 	openroad -exit -no_init -no_splash -threads 1 scripts/slvt_share.tcl > $(CHECKS_STA)/slvt_share.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_STA)/slvt_share.log; exit 1; }
-	@cat $(CHECKS_STA)/slvt_share.rpt
-	@head -n 1 $(CHECKS_STA)/slvt_share.rpt | grep -q ' PASS$$'
+	@test -f $@
 
-ir-sum:
-	@$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) \
+slvt-share: $(CHECKS_STA)/slvt_share.rpt
+	@cat $<
+	@head -n 1 $< | grep -q ' PASS$$'
+
+# the report is written in full either way, and the check's verdict is its first line
+CHECKS_IR_SETTING = total $(IR_TOTAL_PCT), top $(IR_TOP_PCT), lane $(IR_LANE_PCT)
+$(eval $(call stamp_rule,$(CHECKS_STA_STAMPS)/ir,$(CHECKS_STA_RUNS) scripts/ir_sum.py,$(CHECKS_IR_SETTING)))
+$(CHECKS_STA)/ir_sum.rpt: $(CHECKS_STA_STAMPS)/ir
+	@rm -f $@
+	-@$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) \
 	  --total $(IR_TOTAL_PCT) --top-share $(IR_TOP_PCT) --lane-share $(IR_LANE_PCT) \
-	  --report $(CHECKS_STA)/ir_sum.rpt
+	  --report $@ > /dev/null
+	@test -f $@
+
+ir-sum: $(CHECKS_STA)/ir_sum.rpt
+	@cat $<
+	@head -n 1 $< | grep -q ' PASS$$'

@@ -1,9 +1,14 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 LANE_REV ?= a
-LANE_CORES ?= 6
-LANE_WORK = $(abspath $(BUILD))/dec_lane/$(LANE_REV)
-LANE_RESULTS = $(LANE_WORK)/results/asap7/dec_lane/base
+
+# thread count of every lane stage, as the released layouts were built
+LANE_CORES ?= 8
+
+LANE_DIR = $(BUILD)/dec_lane/$(LANE_REV)
+LANE_WORK = $(abspath $(LANE_DIR))
+LANE_RESULTS = $(LANE_DIR)/results/asap7/dec_lane/base
+LANE_STAMPS = $(LANE_DIR)/stamps
 LANE_CONFIG = $(abspath flow/dec_lane/config.mk)
 
 # The platform sets its own list, so the whole list is given on the command
@@ -14,72 +19,110 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # changes between stages. Synthesis therefore uses SLVT too, and its share is
 # counted against the revision's cap on the routed lane.
 
-# Each stage runs again when the content of its inputs changes (scripts/stage_stamp.py).
-LANE_STAMP = $(PYTHON) scripts/stage_stamp.py $(LANE_WORK)
-LANE_SYNTH_INPUTS = rtl/dec_pkg.sv $(wildcard rtl/uf_*.sv rtl/lane_*.sv) rtl/clock_gate.sv rtl/dec_lane.sv constraints/dec_lane.sdc flow/dec_lane/config.mk '=$(LANE_DONT_USE)'
-LANE_FLOORPLAN_INPUTS = $(addprefix flow/dec_lane/,floorplan.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
-LANE_PLACE_INPUTS = $(addprefix flow/dec_lane/,pins.tcl scan_chains.tcl connect_supplies.tcl) flow/common/scan_stitch.tcl
-LANE_CTS_INPUTS = $(addprefix flow/dec_lane/,config_route.mk cts_pre.tcl cts_post.tcl)
-
-# The stock flow's stages are not safe under a parallel make, so it runs
-# serially even inside 'make -j'.
+# The stock flow's stages run through their do- targets, which check no dates, and each stage's own
+# rule decides from its stamp. The flow's results folder carries a stage's database to the next, and
+# the copy that each stage leaves in the lane's folder stands for it as the next stage's prerequisite.
+# The stock flow's stages are not safe under a parallel make, so it runs serially even inside 'make -j'.
 LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
 	NUM_CORES=$(LANE_CORES) REVISION=$(LANE_REV) \
 	DONT_USE_CELLS="$(LANE_DONT_USE)"
+LANE_SETTING = revision $(LANE_REV), $(LANE_CORES) threads, barred cells $(LANE_DONT_USE)
+
+# config_route.mk holds only settings of the clock tree onwards
+LANE_RTL = rtl/dec_pkg.sv $(sort $(wildcard rtl/uf_*.sv rtl/lane_*.sv)) rtl/clock_gate.sv rtl/dec_lane.sv
+LANE_ROUTE_CONFIG = flow/dec_lane/config.mk flow/dec_lane/config_route.mk
+LANE_SDC_VIEW = $(call sdc_view,dec_lane,$(LANE_REV))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-abstract lane-check lane-trial lane-timing
 
-lane-synth:
-	$(LANE_STAMP) 1 synth -- $(LANE_SYNTH_INPUTS)
-	$(LANE_ORFS) synth
-	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/synth.v
+# synthesis
+$(eval $(call stamp_rule,$(LANE_STAMPS)/synth,$(LANE_RTL) $(LANE_SDC_VIEW) flow/dec_lane/config.mk,$(LANE_SETTING)))
+$(LANE_DIR)/synth.v: $(LANE_STAMPS)/synth
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $@
 
-lane-floorplan: lane-synth
-	$(LANE_STAMP) 2 floorplan -- $(LANE_FLOORPLAN_INPUTS)
-	$(LANE_ORFS) floorplan
-	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_WORK)/floorplan.odb
+# floorplan
+LANE_FLOORPLAN_INPUTS = $(addprefix flow/dec_lane/,config.mk floorplan.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
+$(eval $(call stamp_rule,$(LANE_STAMPS)/floorplan,$(LANE_DIR)/synth.v $(LANE_FLOORPLAN_INPUTS),$(LANE_SETTING)))
+$(LANE_DIR)/floorplan.odb: $(LANE_STAMPS)/floorplan
+	$(LANE_ORFS) do-floorplan
+	cp $(LANE_RESULTS)/2_floorplan.odb $@
 
-lane-place: lane-floorplan
-	$(LANE_STAMP) 3 place -- $(LANE_PLACE_INPUTS)
-	$(LANE_ORFS) place
-	cp $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/placed.odb
-	cp $(LANE_RESULTS)/3_place.sdc $(LANE_WORK)/placed.sdc
+# placement
+LANE_PLACE_INPUTS = $(addprefix flow/dec_lane/,config.mk pins.tcl scan_chains.tcl connect_supplies.tcl) flow/common/scan_stitch.tcl
+$(eval $(call stamp_rule,$(LANE_STAMPS)/place,$(LANE_DIR)/floorplan.odb $(LANE_PLACE_INPUTS),$(LANE_SETTING)))
+$(LANE_DIR)/placed.odb $(LANE_DIR)/placed.sdc &: $(LANE_STAMPS)/place
+	$(LANE_ORFS) do-place
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_DIR)/placed.odb
+	cp $(LANE_RESULTS)/3_place.sdc $(LANE_DIR)/placed.sdc
 
-lane-cts: lane-place
-	$(LANE_STAMP) 4 cts -- $(LANE_CTS_INPUTS)
-	$(LANE_ORFS) cts
-	cp $(LANE_RESULTS)/4_cts.odb $(LANE_WORK)/cts.odb
+# clock tree
+LANE_CTS_INPUTS = $(LANE_ROUTE_CONFIG) $(addprefix flow/dec_lane/,cts_pre.tcl cts_post.tcl) $(LANE_SDC_VIEW)
+$(eval $(call stamp_rule,$(LANE_STAMPS)/cts,$(LANE_DIR)/placed.odb $(LANE_CTS_INPUTS),$(LANE_SETTING)))
+$(LANE_DIR)/cts.odb: $(LANE_STAMPS)/cts
+	$(LANE_ORFS) do-cts
+	cp $(LANE_RESULTS)/4_cts.odb $@
 
-lane-route: lane-cts
-	$(LANE_ORFS) route
-	cp $(LANE_RESULTS)/5_route.odb $(LANE_WORK)/routed.odb
+# routing
+$(eval $(call stamp_rule,$(LANE_STAMPS)/route,$(LANE_DIR)/cts.odb $(LANE_ROUTE_CONFIG),$(LANE_SETTING)))
+$(LANE_DIR)/routed.odb: $(LANE_STAMPS)/route
+	$(LANE_ORFS) do-route
+	cp $(LANE_RESULTS)/5_route.odb $@
 
-lane-final: lane-route
-	$(LANE_ORFS) finish
-	cp $(LANE_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/final.sdc
-	cp $(LANE_RESULTS)/6_final.v $(LANE_WORK)/final.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/final.spef
+# finish, with the DEF that revision B's sign-off takes as its frozen start
+LANE_FINAL_FILES = $(addprefix $(LANE_DIR)/final.,odb gds sdc v spef def)
+$(eval $(call stamp_rule,$(LANE_STAMPS)/final,$(LANE_DIR)/routed.odb $(LANE_ROUTE_CONFIG),$(LANE_SETTING)))
+$(LANE_FINAL_FILES) &: $(LANE_STAMPS)/final
+	$(LANE_ORFS) do-finish
+	$(LANE_ORFS) do-gds
+	$(foreach file,odb gds sdc v spef def,cp $(LANE_RESULTS)/6_final.$(file) $(LANE_DIR)/final.$(file) &&) true
 
 # LEF and one timing view a corner, each corner in a session of its own
 LANE_VIEW_CORNERS = slow fast typical
-lane-views: lane-final
+$(eval $(call stamp_rule,$(LANE_STAMPS)/abstract,$(LANE_DIR)/final.odb flow/dec_lane/config.mk flow/dec_lane/abstract.tcl,$(LANE_SETTING)))
+$(LANE_DIR)/dec_lane.lef: $(LANE_STAMPS)/abstract
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
 		ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=abstract_final
-	cp $(LANE_RESULTS)/dec_lane.lef $(LANE_WORK)/dec_lane.lef
-	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) \
-		VIEW_CORNER=$(corner) LANE_VIEW_DIR=$(LANE_WORK) RUN_LOG_NAME_STEM=view_$(corner) &&) true
+	cp $(LANE_RESULTS)/dec_lane.lef $@
 
-lane-abstract: lane-place
+LANE_VIEW_INPUTS = $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/dec_lane/config.mk flow/dec_lane/views.tcl constraints/dec_lane.sdc
+$(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(LANE_STAMPS)/view_$(corner),$(LANE_VIEW_INPUTS),$(LANE_SETTING))))
+$(LANE_DIR)/dec_lane_%.lib: $(LANE_STAMPS)/view_%
+	rm -f $@
+	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) \
+		VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_WORK) RUN_LOG_NAME_STEM=view_$*
+	test -f $@
+
+# the stock flow's runs share its folders, so the views are made one after another
+$(LANE_DIR)/dec_lane_fast.lib: | $(LANE_DIR)/dec_lane_slow.lib
+$(LANE_DIR)/dec_lane_typical.lib: | $(LANE_DIR)/dec_lane_fast.lib
+$(LANE_DIR)/dec_lane.lef: | $(LANE_DIR)/dec_lane_typical.lib
+
+LANE_VIEWS_FILES = $(LANE_DIR)/dec_lane.lef $(LANE_VIEW_CORNERS:%=$(LANE_DIR)/dec_lane_%.lib)
+
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/floorplan.odb
+lane-place: $(LANE_DIR)/placed.odb
+lane-cts: $(LANE_DIR)/cts.odb
+lane-route: $(LANE_DIR)/routed.odb
+lane-final: $(LANE_FINAL_FILES)
+lane-views: $(LANE_VIEWS_FILES)
+
+# abstract of the placed lane, for work on the top's floorplan
+lane-abstract: $(LANE_DIR)/placed.odb
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
 		ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
-	cp $(LANE_RESULTS)/dec_lane.lef $(LANE_WORK)/dec_lane.lef
+	cp $(LANE_RESULTS)/dec_lane.lef $(LANE_DIR)/dec_lane_placed.lef
 
-lane-check: lane-place
-	LANE_DB=$(LANE_WORK)/placed.odb LANE_CONFIG=$(LANE_CONFIG) \
-		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+$(eval $(call stamp_rule,$(LANE_STAMPS)/check,$(LANE_DIR)/placed.odb flow/dec_lane/config.mk scripts/check_floorplan.tcl,))
+$(LANE_DIR)/check_floorplan.log: $(LANE_STAMPS)/check
+	LANE_DB=$(LANE_DIR)/placed.odb LANE_CONFIG=$(LANE_CONFIG) \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+lane-check: $(LANE_DIR)/check_floorplan.log
+	@cat $<
 
 # trial synthesis of one unit at one window depth
 TRIAL_TOP ?= uf_array

@@ -1,6 +1,7 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-ECO_CORES ?= 4
+# thread count of every ECO round, as the released layouts were built
+ECO_CORES ?= 10
 ECO_SCRIPT = $(abspath eco/round.tcl)
 
 # share of a level's standard cells that the ECO may add, resize, Vt-swap or move
@@ -66,36 +67,45 @@ eco_settings = RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco ECO_ROUND=$(1) \
 
 eco_previous = $(if $(filter 1,$(1)),$(2),$(3)/round$(shell expr $(1) - 1).odb)
 
+# every round's stamp covers the scripts, the constraints as the round reads them and the settings
+ECO_SCRIPTS = $(sort $(ECO_SCRIPT) $(wildcard eco/*.tcl))
+ECO_COMMON_SETTING = $(ECO_CORES) threads, electrical margin $(ECO_ELECTRICAL_MARGIN), change limit $(ECO_CHANGE_LIMIT)
+ECO_FINISH_SETTING = $(ECO_COMMON_SETTING), margins $(ECO_TOP_HOLD_MARGIN) and $(ECO_FINISH_SETUP_MARGIN), \
+  $(ECO_TOP_BUDGETS) $(ECO_FINISH_CLOCK), barred cells $(TOP_DONT_USE)
+ECO_LANE_SETTING = $(ECO_COMMON_SETTING), margins $(ECO_LANE_HOLD_MARGIN) and $(ECO_LANE_SETUP_MARGIN), barred cells $(LANE_DONT_USE)
+ECO_TOP_SETTING = $(ECO_COMMON_SETTING), margins $(ECO_TOP_HOLD_MARGIN) and $(ECO_TOP_SETUP_MARGIN), \
+  $(ECO_TOP_BUDGETS) $(ECO_TOP_B_TRIGGERS), barred cells $(TOP_DONT_USE)
+
 .PHONY: top-eco-a lane-eco-b top-eco-b eco-b
 
 # finish ECO of the routed top: setup, hold, slew and capacitance at the revision's own period
 # Setup is repaired too, to revision B's period (ECO_FINISH_SETUP_MARGIN).
-# An unchanged database keeps its GDS, so the copy is exact.
+# An unchanged database keeps its GDS, so the copy is exact. The DEF is revision B's frozen start.
 ECO_FINISH_RESULTS = $(TOP_WORK)/orfs/results/asap7/daffodil_dec/eco
-ECO_SCRIPTS = $(ECO_SCRIPT) $(wildcard eco/*.tcl)
-$(TOP_WORK)/final.odb: $(TOP_WORK)/finish.odb $(ECO_SCRIPTS)
+TOP_FINAL_FILES = $(addprefix $(TOP_WORK)/final.,odb gds v def)
+$(eval $(call stamp_rule,$(TOP_STAMPS)/eco,$(TOP_FINISH_FILES) $(ECO_SCRIPTS) $(TOP_SDC_VIEW) $(TOP_CONFIG) $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/final.gds,$(ECO_FINISH_SETTING)))
+$(TOP_FINAL_FILES) &: $(TOP_STAMPS)/eco
+	rm -f $(ECO_FINISH_RESULTS)/eco_changed
 	$(call eco_top_orfs,$(TOP_REV),$(TOP_LANE_VIEWS)) FLOW_VARIANT=eco run \
-	  $(call eco_settings,eco,$<,$<,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_FINISH_SETUP_MARGIN),1,$(TOP_WORK)/eco.txt) \
+	  $(call eco_settings,eco,$(TOP_WORK)/finish.odb,$(TOP_WORK)/finish.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_FINISH_SETUP_MARGIN),1,$(TOP_WORK)/eco.txt) \
 	  $(ECO_TOP_BUDGETS) $(ECO_FINISH_CLOCK)
 	if test -f $(ECO_FINISH_RESULTS)/eco_changed; then \
 	  $(call eco_top_orfs,$(TOP_REV),$(TOP_LANE_VIEWS)) FLOW_VARIANT=eco do-gds && \
-	  cp -p $(ECO_FINISH_RESULTS)/6_final.gds $(TOP_WORK)/final.gds; \
+	  cp $(ECO_FINISH_RESULTS)/6_final.gds $(TOP_WORK)/final.gds; \
 	else \
-	  cp -p $(TOP_WORK)/finish.gds $(TOP_WORK)/final.gds; \
+	  cp $(TOP_WORK)/finish.gds $(TOP_WORK)/final.gds; \
 	fi
-	cp -p $(ECO_FINISH_RESULTS)/6_final.v $(TOP_WORK)/final.v
-	cp $(ECO_FINISH_RESULTS)/6_final.odb $@
+	cp $(ECO_FINISH_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(ECO_FINISH_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(ECO_FINISH_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 
-top-eco-a: $(ECO_TOP_A)/final.odb
+top-eco-a: $(TOP_FINAL_FILES)
 
 # revision B: rounds on the lane master, then on the top against the lane's new views
-# A round that changes nothing copies its start database, so each stage's database is copied with the
-# time of its own step, not that of the file it came from.
-# The first round of each level starts from revision A's final database and waits for it, since
-# 'make signoff' builds revision A's finish ECO and revision B side by side.
+# The first round of each level starts from revision A's final database.
 define eco_lane_round
-$(ECO_LANE_B)/round$(1).odb: $(2) $(ECO_SCRIPTS)
-	test -f $(2)
+$(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/round$(1),$(2) $(ECO_LANE_A)/final.odb $(ECO_SCRIPTS) $(call sdc_view,dec_lane,b) $(LANE_ROUTE_CONFIG),$(ECO_LANE_SETTING)))
+$(ECO_LANE_B)/round$(1).odb: $(ECO_LANE_B)/stamps/round$(1)
 	$(call eco_lane_orfs,b) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_LANE_A)/final.odb,constraints/dec_lane.sdc,$(ECO_LANE_HOLD_MARGIN),$(ECO_LANE_SETUP_MARGIN),1,$(ECO_LANE_B)/round$(1).txt)
 	cp $(ECO_LANE_RESULTS)/round$(1)/6_final.odb $$@
@@ -103,23 +113,42 @@ endef
 $(foreach round,$(shell seq 1 $(ECO_LANE_ROUNDS)),$(eval $(call eco_lane_round,$(round),$(call eco_previous,$(round),$(ECO_LANE_A)/final.odb,$(ECO_LANE_B)))))
 
 # the last round's layout, netlist and constraints, and the views that the top reads, one corner a session
-$(ECO_LANE_B)/final.odb: $(ECO_LANE_B)/$(ECO_LANE_LAST).odb
+ECO_LANE_B_FILES = $(addprefix $(ECO_LANE_B)/final.,odb gds v sdc spef)
+$(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/final,$(ECO_LANE_B)/$(ECO_LANE_LAST).odb $(LANE_ROUTE_CONFIG),$(ECO_LANE_SETTING)))
+$(ECO_LANE_B_FILES) &: $(ECO_LANE_B)/stamps/final
 	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) do-gds
-	$(foreach file,gds v sdc spef,cp -p $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/6_final.$(file) $(ECO_LANE_B)/final.$(file) &&) true
-	cp -p $(ECO_LANE_A)/synth.v $(ECO_LANE_B)/synth.v
-	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
-	  ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=abstract_final
-	cp $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/dec_lane.lef $(ECO_LANE_B)/dec_lane.lef
-	$(foreach corner,$(LANE_VIEW_CORNERS),$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run \
-	  RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) VIEW_CORNER=$(corner) LANE_VIEW_DIR=$(abspath $(ECO_LANE_B)) \
-	  RUN_LOG_NAME_STEM=view_$(corner) &&) true
+	$(foreach file,gds v sdc spef,cp $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/6_final.$(file) $(ECO_LANE_B)/final.$(file) &&) true
+	cp $(ECO_LANE_B)/$(ECO_LANE_LAST).odb $(ECO_LANE_B)/final.odb
+
+$(ECO_LANE_B)/synth.v: $(ECO_LANE_A)/synth.v
 	cp $< $@
 
-lane-eco-b: $(ECO_LANE_B)/final.odb
+$(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/abstract,$(ECO_LANE_B)/final.odb flow/dec_lane/config.mk flow/dec_lane/abstract.tcl,$(ECO_LANE_SETTING)))
+$(ECO_LANE_B)/dec_lane.lef: $(ECO_LANE_B)/stamps/abstract
+	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
+	  ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=abstract_final
+	cp $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/dec_lane.lef $@
 
+ECO_LANE_VIEW_INPUTS = $(ECO_LANE_B)/final.odb $(ECO_LANE_B)/final.spef flow/dec_lane/config.mk flow/dec_lane/views.tcl constraints/dec_lane.sdc
+$(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/view_$(corner),$(ECO_LANE_VIEW_INPUTS),$(ECO_LANE_SETTING))))
+$(ECO_LANE_B)/dec_lane_%.lib: $(ECO_LANE_B)/stamps/view_%
+	rm -f $@
+	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run \
+	  RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) VIEW_CORNER=$* LANE_VIEW_DIR=$(abspath $(ECO_LANE_B)) \
+	  RUN_LOG_NAME_STEM=view_$*
+	test -f $@
+
+$(ECO_LANE_B)/dec_lane_fast.lib: | $(ECO_LANE_B)/dec_lane_slow.lib
+$(ECO_LANE_B)/dec_lane_typical.lib: | $(ECO_LANE_B)/dec_lane_fast.lib
+$(ECO_LANE_B)/dec_lane.lef: | $(ECO_LANE_B)/dec_lane_typical.lib
+
+ECO_LANE_B_VIEWS = $(ECO_LANE_B)/dec_lane.lef $(LANE_VIEW_CORNERS:%=$(ECO_LANE_B)/dec_lane_%.lib)
+lane-eco-b: $(ECO_LANE_B_FILES) $(ECO_LANE_B)/synth.v $(ECO_LANE_B_VIEWS)
+
+ECO_TOP_B_LANE = $(addprefix $(ECO_LANE_B)/,dec_lane.lef dec_lane_slow.lib dec_lane_fast.lib)
 define eco_top_round
-$(ECO_TOP_B)/round$(1).odb: $(2) $(ECO_LANE_B)/final.odb $(ECO_SCRIPTS)
-	test -f $(2)
+$(eval $(call stamp_rule,$(ECO_TOP_B)/stamps/round$(1),$(2) $(ECO_TOP_A)/final.odb $(ECO_TOP_B_LANE) $(ECO_SCRIPTS) $(call sdc_view,daffodil_dec,b) $(TOP_CONFIG),$(ECO_TOP_SETTING)))
+$(ECO_TOP_B)/round$(1).odb: $(ECO_TOP_B)/stamps/round$(1)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt) \
 	  $(ECO_TOP_BUDGETS) $(ECO_TOP_B_TRIGGERS)
@@ -127,13 +156,17 @@ $(ECO_TOP_B)/round$(1).odb: $(2) $(ECO_LANE_B)/final.odb $(ECO_SCRIPTS)
 endef
 $(foreach round,$(shell seq 1 $(ECO_TOP_ROUNDS)),$(eval $(call eco_top_round,$(round),$(call eco_previous,$(round),$(ECO_TOP_A)/final.odb,$(ECO_TOP_B)))))
 
-$(ECO_TOP_B)/final.odb: $(ECO_TOP_B)/$(ECO_TOP_LAST).odb
+ECO_TOP_B_FILES = $(addprefix $(ECO_TOP_B)/final.,odb gds v)
+$(eval $(call stamp_rule,$(ECO_TOP_B)/stamps/final,$(ECO_TOP_B)/$(ECO_TOP_LAST).odb $(ECO_TOP_B_LANE) $(ECO_LANE_B)/final.gds $(TOP_CONFIG),$(ECO_TOP_SETTING)))
+$(ECO_TOP_B_FILES) &: $(ECO_TOP_B)/stamps/final
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=$(ECO_TOP_LAST) do-gds
-	cp -p $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.gds $(ECO_TOP_B)/final.gds
-	cp -p $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.v $(ECO_TOP_B)/final.v
-	cp -p $(ECO_TOP_A)/synth.v $(ECO_TOP_B)/synth.v
+	cp $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.gds $(ECO_TOP_B)/final.gds
+	cp $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.v $(ECO_TOP_B)/final.v
+	cp $(ECO_TOP_B)/$(ECO_TOP_LAST).odb $(ECO_TOP_B)/final.odb
+
+$(ECO_TOP_B)/synth.v: $(ECO_TOP_A)/synth.v
 	cp $< $@
 
-top-eco-b: $(ECO_TOP_B)/final.odb
+top-eco-b: $(ECO_TOP_B_FILES) $(ECO_TOP_B)/synth.v
 
 eco-b: lane-eco-b top-eco-b

@@ -30,27 +30,15 @@ handoff_files = $(addprefix $(1),.gds .v .lef $(HANDOFF_CORNERS:%=_%.lib) $(HAND
 # runs one openroad session: variables, script, log
 handoff_session = $(1) $(HANDOFF_OPENROAD) flow/handoff/$(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
-.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) handoff-force
+.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%)
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
-handoff-force:
-
-# The input list is rewritten only when an input's size or date changes, so
-# the views are made again only then. The inputs are no prerequisites of their
-# own, because the top's database has a rule that would route the top again.
+# Every view of a revision is made again when the content of its inputs or of the hand-off scripts changes.
 define handoff_revision
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 
-$(HANDOFF_SCRATCH)/$(1)/inputs.txt: handoff-force
-	@mkdir -p $$(@D)
-	@missing=0; \
-	for input in $(call handoff_inputs,$(1)); do \
-	  test -f $$$$input || { echo "handoff $(1): missing input $$$$input"; missing=1; }; \
-	done; \
-	test $$$$missing -eq 0
-	@stat -L -c '%n %s %Y' $(call handoff_inputs,$(1)) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+$(eval $(call stamp_rule,$(HANDOFF_SCRATCH)/$(1)/inputs.txt,$(call handoff_inputs,$(1)) $(wildcard flow/handoff/*.tcl) constraints/daffodil_dec.sdc constraints/dec_lane.sdc,$(HANDOFF_THREADS) threads))
 
 # layout and netlists
 $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec.gds: $(HANDOFF_SCRATCH)/$(1)/inputs.txt
@@ -79,19 +67,19 @@ $(HANDOFF)/$(1)/dec_lane/dec_lane_%.lib: $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	cp $(BUILD)/dec_lane/$(1)/dec_lane_$$*.lib $$@
 
 # top abstract
-$(HANDOFF)/$(1)/daffodil_dec/daffodil_dec.lef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt flow/handoff/abstract.tcl
+$(HANDOFF)/$(1)/daffodil_dec/daffodil_dec.lef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	@mkdir -p $$(@D)
 	$$(call handoff_session,HANDOFF_DB=$(BUILD)/daffodil_dec/$(1)/final.odb HANDOFF_OUTPUT=$$@.tmp,abstract.tcl,$(HANDOFF_SCRATCH)/$(1)/daffodil_dec_lef.log)
 	mv $$@.tmp $$@
 
 # parasitics, one session a corner
-$(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.spef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt flow/handoff/parasitics.tcl
+$(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.spef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	@mkdir -p $$(@D)
 	$$(call handoff_session,HANDOFF_DB=$(BUILD)/daffodil_dec/$(1)/final.odb HANDOFF_CORNER=$$* \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUTPUT=$$@.tmp,parasitics.tcl,$(HANDOFF_SCRATCH)/$(1)/daffodil_dec_$$*_spef.log)
 	mv $$@.tmp $$@
 
-$(HANDOFF)/$(1)/dec_lane/dec_lane_%.spef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt flow/handoff/parasitics.tcl
+$(HANDOFF)/$(1)/dec_lane/dec_lane_%.spef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	@mkdir -p $$(@D)
 	$$(call handoff_session,HANDOFF_DB=$(BUILD)/dec_lane/$(1)/final.odb HANDOFF_CORNER=$$* \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUTPUT=$$@.tmp,parasitics.tcl,$(HANDOFF_SCRATCH)/$(1)/dec_lane_$$*_spef.log)
@@ -99,7 +87,7 @@ $(HANDOFF)/$(1)/dec_lane/dec_lane_%.spef: $(HANDOFF_SCRATCH)/$(1)/inputs.txt flo
 
 # top timing views, one session a corner, from the flow's constraints as the lane's are
 $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.lib: $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.spef \
-    $(HANDOFF_SCRATCH)/$(1)/inputs.txt flow/handoff/views.tcl constraints/daffodil_dec.sdc
+    $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	$$(call handoff_session,env -u SIGNOFF_MODE REVISION=$(1) HANDOFF_CORNER=$$* \
 	  HANDOFF_DB=$(BUILD)/daffodil_dec/$(1)/final.odb HANDOFF_SDC=constraints/daffodil_dec.sdc HANDOFF_SPEF=$$< \
 	  HANDOFF_LIBS="$$(call handoff_kit_libs,$$*) $(BUILD)/dec_lane/$(1)/dec_lane_$$*.lib" \
@@ -108,8 +96,7 @@ $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.lib: $(HANDOFF)/$(1)/daffodil_dec/da
 
 # constraints of each mode, as sign-off reads them
 $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.sdc: $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_slow.spef \
-    $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_fast.spef $(HANDOFF_SCRATCH)/$(1)/inputs.txt \
-    flow/handoff/sdc.tcl constraints/daffodil_dec.sdc
+    $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_fast.spef $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	$$(call handoff_session,SIGNOFF_MODE=$$* REVISION=$(1) HANDOFF_DB=$(BUILD)/daffodil_dec/$(1)/final.odb \
 	  HANDOFF_SLOW_LIBS="$$(call handoff_kit_libs,slow) $(BUILD)/dec_lane/$(1)/dec_lane_slow.lib" \
 	  HANDOFF_FAST_LIBS="$$(call handoff_kit_libs,fast) $(BUILD)/dec_lane/$(1)/dec_lane_fast.lib" \
@@ -118,8 +105,7 @@ $(HANDOFF)/$(1)/daffodil_dec/daffodil_dec_%.sdc: $(HANDOFF)/$(1)/daffodil_dec/da
 	mv $$@.tmp $$@
 
 $(HANDOFF)/$(1)/dec_lane/dec_lane_%.sdc: $(HANDOFF)/$(1)/dec_lane/dec_lane_slow.spef \
-    $(HANDOFF)/$(1)/dec_lane/dec_lane_fast.spef $(HANDOFF_SCRATCH)/$(1)/inputs.txt \
-    flow/handoff/sdc.tcl constraints/dec_lane.sdc
+    $(HANDOFF)/$(1)/dec_lane/dec_lane_fast.spef $(HANDOFF_SCRATCH)/$(1)/inputs.txt
 	$$(call handoff_session,SIGNOFF_MODE=$$* REVISION=$(1) HANDOFF_DB=$(BUILD)/dec_lane/$(1)/final.odb \
 	  HANDOFF_SLOW_LIBS="$$(call handoff_kit_libs,slow) $(HANDOFF_SRAM_LIBS)" \
 	  HANDOFF_FAST_LIBS="$$(call handoff_kit_libs,fast) $(HANDOFF_SRAM_LIBS)" \

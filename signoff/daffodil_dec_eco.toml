@@ -495,7 +495,7 @@ sources.VSS = [
 [frozen]
 # revision A's DEF from its finish ECO: a round with nothing to mend keeps the database as it is,
 # and the tool refuses a start identical to the database it judges
-start = "build/daffodil_dec/a/orfs/results/asap7/daffodil_dec/eco/6_final.def"
+start = "build/daffodil_dec/a/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "logic"]
 layers = ["M8", "V8", "M9"]
 reason = "the ECO only resizes, swaps Vt and buffers on the routed revision A top, whose RTL, ports, pins, outline, clock tree and power grid are frozen; M8 and M9 carry only the power mesh"

@@ -60,7 +60,7 @@ reason = "scan flops are swapped after floorplan and the chains stitched after g
 # A round with nothing short of its margin keeps the revision A database as it is, and sign-off
 # does not compare a layout with an identical file, so the start is the same layout as the flow's DEF.
 [frozen]
-start = "build/dec_lane/a/results/asap7/dec_lane/base/6_final.def"
+start = "build/dec_lane/a/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "logic"]
 reason = "the ECO only resizes, swaps Vt and buffers on the routed revision A lane, whose RTL, ports, pins, outline and clock tree are frozen"
 
