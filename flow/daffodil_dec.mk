@@ -40,21 +40,21 @@ TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dec_lane.lef dec_lane_slow.lib d
 $(eval $(call stamp_rule,$(TOP_STAMPS)/synth,$(TOP_RTL) $(TOP_SDC_VIEW) $(TOP_CONFIG) $(TOP_LANE_FILES),$(TOP_SETTING)))
 $(TOP_WORK)/synth.v: $(TOP_STAMPS)/synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	$(call copy,$(TOP_RESULTS)/1_2_yosys.v,$@)
 
 # floorplan
 TOP_FLOORPLAN_INPUTS = flow/common/scan_swap.tcl $(addprefix flow/daffodil_dec/,die.tcl floorplan.tcl scan_flops.tcl pdn.tcl bumps.tcl)
 $(eval $(call stamp_rule,$(TOP_STAMPS)/floorplan,$(TOP_WORK)/synth.v $(TOP_FLOORPLAN_INPUTS) $(TOP_CONFIG) $(TOP_LANE_FILES),$(TOP_SETTING)))
 $(TOP_WORK)/floorplan.odb: $(TOP_STAMPS)/floorplan
 	$(TOP_ORFS) do-floorplan
-	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	$(call copy,$(TOP_RESULTS)/2_floorplan.odb,$@)
 
 # placement
 TOP_PLACE_INPUTS = flow/daffodil_dec/scan_chains.tcl flow/common/scan_stitch.tcl
 $(eval $(call stamp_rule,$(TOP_STAMPS)/place,$(TOP_WORK)/floorplan.odb $(TOP_PLACE_INPUTS) $(TOP_CONFIG) $(TOP_LANE_FILES),$(TOP_SETTING)))
 $(TOP_WORK)/placed.odb: $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-place
-	cp $(TOP_RESULTS)/3_place.odb $@
+	$(call copy,$(TOP_RESULTS)/3_place.odb,$@)
 
 # clock tree, whose repair reads the constraints again
 TOP_CLOCK_HOOKS = flow/common/scan_stitch.tcl \
@@ -62,13 +62,13 @@ TOP_CLOCK_HOOKS = flow/common/scan_stitch.tcl \
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,$(TOP_WORK)/placed.odb $(TOP_CLOCK_HOOKS) $(TOP_SDC_VIEW) $(TOP_CONFIG) $(TOP_LANE_FILES),$(TOP_SETTING)))
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ORFS) do-cts
-	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(call copy,$(TOP_RESULTS)/4_cts.odb,$@)
 
 # routing
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,$(TOP_WORK)/cts.odb $(TOP_CONFIG) $(TOP_LANE_FILES),$(TOP_SETTING)))
 $(TOP_WORK)/routed.odb: $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-route
-	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call copy,$(TOP_RESULTS)/5_route.odb,$@)
 
 # the finished layout is the start of the timing ECO (flow/eco.mk), which writes final.*
 TOP_FINISH_FILES = $(addprefix $(TOP_WORK)/finish.,odb gds v)
@@ -76,9 +76,9 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/finish,$(TOP_WORK)/routed.odb flow/daffod
 $(TOP_FINISH_FILES) &: $(TOP_STAMPS)/finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/finish.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/finish.v
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/finish.odb
+	$(call copy,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/finish.gds)
+	$(call copy,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/finish.v)
+	$(call copy,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/finish.odb)
 
 top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
@@ -97,7 +97,7 @@ $(TOP_WORK)/dec_lane_stub.v: rtl/dec_pkg.sv rtl/dec_lane.sv
 $(eval $(call stamp_rule,$(TOP_STAMPS)/synth_stub,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_WORK)/dec_lane_stub.v,$(TOP_SETTING)))
 $(TOP_STUB_WORK)/synth.v: $(TOP_STAMPS)/synth_stub
 	$(TOP_ORFS) WORK_HOME=$(TOP_STUB_WORK)/orfs LANE_VIEWS=$(TOP_STUB_WORK)/no-lane-views do-yosys-canonicalize do-yosys
-	cp $(TOP_STUB_WORK)/orfs/results/asap7/daffodil_dec/base/1_2_yosys.v $@
+	$(call copy,$(TOP_STUB_WORK)/orfs/results/asap7/daffodil_dec/base/1_2_yosys.v,$@)
 
 top-synth-stub: $(TOP_STUB_WORK)/synth.v
 

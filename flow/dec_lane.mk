@@ -40,35 +40,35 @@ LANE_SDC_VIEW = $(call sdc_view,dec_lane,$(LANE_REV))
 $(eval $(call stamp_rule,$(LANE_STAMPS)/synth,$(LANE_RTL) $(LANE_SDC_VIEW) flow/dec_lane/config.mk,$(LANE_SETTING)))
 $(LANE_DIR)/synth.v: $(LANE_STAMPS)/synth
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(LANE_RESULTS)/1_2_yosys.v $@
+	$(call copy,$(LANE_RESULTS)/1_2_yosys.v,$@)
 
 # floorplan
 LANE_FLOORPLAN_INPUTS = $(addprefix flow/dec_lane/,config.mk floorplan.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl
 $(eval $(call stamp_rule,$(LANE_STAMPS)/floorplan,$(LANE_DIR)/synth.v $(LANE_FLOORPLAN_INPUTS),$(LANE_SETTING)))
 $(LANE_DIR)/floorplan.odb: $(LANE_STAMPS)/floorplan
 	$(LANE_ORFS) do-floorplan
-	cp $(LANE_RESULTS)/2_floorplan.odb $@
+	$(call copy,$(LANE_RESULTS)/2_floorplan.odb,$@)
 
 # placement
 LANE_PLACE_INPUTS = $(addprefix flow/dec_lane/,config.mk pins.tcl scan_chains.tcl connect_supplies.tcl) flow/common/scan_stitch.tcl
 $(eval $(call stamp_rule,$(LANE_STAMPS)/place,$(LANE_DIR)/floorplan.odb $(LANE_PLACE_INPUTS),$(LANE_SETTING)))
 $(LANE_DIR)/placed.odb $(LANE_DIR)/placed.sdc &: $(LANE_STAMPS)/place
 	$(LANE_ORFS) do-place
-	cp $(LANE_RESULTS)/3_place.odb $(LANE_DIR)/placed.odb
-	cp $(LANE_RESULTS)/3_place.sdc $(LANE_DIR)/placed.sdc
+	$(call copy,$(LANE_RESULTS)/3_place.odb,$(LANE_DIR)/placed.odb)
+	$(call copy,$(LANE_RESULTS)/3_place.sdc,$(LANE_DIR)/placed.sdc)
 
 # clock tree
 LANE_CTS_INPUTS = $(LANE_ROUTE_CONFIG) $(addprefix flow/dec_lane/,cts_pre.tcl cts_post.tcl) $(LANE_SDC_VIEW)
 $(eval $(call stamp_rule,$(LANE_STAMPS)/cts,$(LANE_DIR)/placed.odb $(LANE_CTS_INPUTS),$(LANE_SETTING)))
 $(LANE_DIR)/cts.odb: $(LANE_STAMPS)/cts
 	$(LANE_ORFS) do-cts
-	cp $(LANE_RESULTS)/4_cts.odb $@
+	$(call copy,$(LANE_RESULTS)/4_cts.odb,$@)
 
 # routing
 $(eval $(call stamp_rule,$(LANE_STAMPS)/route,$(LANE_DIR)/cts.odb $(LANE_ROUTE_CONFIG),$(LANE_SETTING)))
 $(LANE_DIR)/routed.odb: $(LANE_STAMPS)/route
 	$(LANE_ORFS) do-route
-	cp $(LANE_RESULTS)/5_route.odb $@
+	$(call copy,$(LANE_RESULTS)/5_route.odb,$@)
 
 # finish, with the DEF that revision B's sign-off takes as its frozen start
 LANE_FINAL_FILES = $(addprefix $(LANE_DIR)/final.,odb gds sdc v spef def)
@@ -76,7 +76,7 @@ $(eval $(call stamp_rule,$(LANE_STAMPS)/final,$(LANE_DIR)/routed.odb $(LANE_ROUT
 $(LANE_FINAL_FILES) &: $(LANE_STAMPS)/final
 	$(LANE_ORFS) do-finish
 	$(LANE_ORFS) do-gds
-	$(foreach file,odb gds sdc v spef def,cp $(LANE_RESULTS)/6_final.$(file) $(LANE_DIR)/final.$(file) &&) true
+	$(foreach file,gds sdc v spef def odb,$(call copy,$(LANE_RESULTS)/6_final.$(file),$(LANE_DIR)/final.$(file)) &&) true
 
 # LEF and one timing view a corner, each corner in a session of its own
 LANE_VIEW_CORNERS = slow fast typical
@@ -84,15 +84,16 @@ $(eval $(call stamp_rule,$(LANE_STAMPS)/abstract,$(LANE_DIR)/final.odb flow/dec_
 $(LANE_DIR)/dec_lane.lef: $(LANE_STAMPS)/abstract
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
 		ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=abstract_final
-	cp $(LANE_RESULTS)/dec_lane.lef $@
+	$(call copy,$(LANE_RESULTS)/dec_lane.lef,$@)
 
 LANE_VIEW_INPUTS = $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/dec_lane/config.mk flow/dec_lane/views.tcl constraints/dec_lane.sdc
 $(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(LANE_STAMPS)/view_$(corner),$(LANE_VIEW_INPUTS),$(LANE_SETTING))))
 $(LANE_DIR)/dec_lane_%.lib: $(LANE_STAMPS)/view_%
-	rm -f $@
+	rm -rf $(LANE_DIR)/views
+	mkdir -p $(LANE_DIR)/views
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) \
-		VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_WORK) RUN_LOG_NAME_STEM=view_$*
-	test -f $@
+		VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_WORK)/views RUN_LOG_NAME_STEM=view_$*
+	mv $(LANE_DIR)/views/dec_lane_$*.lib $@
 
 # the stock flow's runs share its folders, so the views are made one after another
 $(LANE_DIR)/dec_lane_fast.lib: | $(LANE_DIR)/dec_lane_slow.lib
@@ -113,7 +114,7 @@ lane-views: $(LANE_VIEWS_FILES)
 lane-abstract: $(LANE_DIR)/placed.odb
 	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
 		ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
-	cp $(LANE_RESULTS)/dec_lane.lef $(LANE_DIR)/dec_lane_placed.lef
+	$(call copy,$(LANE_RESULTS)/dec_lane.lef,$(LANE_DIR)/dec_lane_placed.lef)
 
 $(eval $(call stamp_rule,$(LANE_STAMPS)/check,$(LANE_DIR)/placed.odb flow/dec_lane/config.mk scripts/check_floorplan.tcl,))
 $(LANE_DIR)/check_floorplan.log: $(LANE_STAMPS)/check

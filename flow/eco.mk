@@ -91,13 +91,13 @@ $(TOP_FINAL_FILES) &: $(TOP_STAMPS)/eco
 	  $(ECO_TOP_BUDGETS) $(ECO_FINISH_CLOCK)
 	if test -f $(ECO_FINISH_RESULTS)/eco_changed; then \
 	  $(call eco_top_orfs,$(TOP_REV),$(TOP_LANE_VIEWS)) FLOW_VARIANT=eco do-gds && \
-	  cp $(ECO_FINISH_RESULTS)/6_final.gds $(TOP_WORK)/final.gds; \
+	  $(call copy,$(ECO_FINISH_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds); \
 	else \
-	  cp $(TOP_WORK)/finish.gds $(TOP_WORK)/final.gds; \
+	  $(call copy,$(TOP_WORK)/finish.gds,$(TOP_WORK)/final.gds); \
 	fi
-	cp $(ECO_FINISH_RESULTS)/6_final.v $(TOP_WORK)/final.v
-	cp $(ECO_FINISH_RESULTS)/6_final.def $(TOP_WORK)/final.def
-	cp $(ECO_FINISH_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	$(call copy,$(ECO_FINISH_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
+	$(call copy,$(ECO_FINISH_RESULTS)/6_final.def,$(TOP_WORK)/final.def)
+	$(call copy,$(ECO_FINISH_RESULTS)/6_final.odb,$(TOP_WORK)/final.odb)
 
 top-eco-a: $(TOP_FINAL_FILES)
 
@@ -108,7 +108,7 @@ $(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/round$(1),$(2) $(ECO_LANE_A)/final
 $(ECO_LANE_B)/round$(1).odb: $(ECO_LANE_B)/stamps/round$(1)
 	$(call eco_lane_orfs,b) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_LANE_A)/final.odb,constraints/dec_lane.sdc,$(ECO_LANE_HOLD_MARGIN),$(ECO_LANE_SETUP_MARGIN),1,$(ECO_LANE_B)/round$(1).txt)
-	cp $(ECO_LANE_RESULTS)/round$(1)/6_final.odb $$@
+	$(call copy,$(ECO_LANE_RESULTS)/round$(1)/6_final.odb,$$@)
 endef
 $(foreach round,$(shell seq 1 $(ECO_LANE_ROUNDS)),$(eval $(call eco_lane_round,$(round),$(call eco_previous,$(round),$(ECO_LANE_A)/final.odb,$(ECO_LANE_B)))))
 
@@ -117,26 +117,27 @@ ECO_LANE_B_FILES = $(addprefix $(ECO_LANE_B)/final.,odb gds v sdc spef)
 $(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/final,$(ECO_LANE_B)/$(ECO_LANE_LAST).odb $(LANE_ROUTE_CONFIG),$(ECO_LANE_SETTING)))
 $(ECO_LANE_B_FILES) &: $(ECO_LANE_B)/stamps/final
 	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) do-gds
-	$(foreach file,gds v sdc spef,cp $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/6_final.$(file) $(ECO_LANE_B)/final.$(file) &&) true
-	cp $(ECO_LANE_B)/$(ECO_LANE_LAST).odb $(ECO_LANE_B)/final.odb
+	$(foreach file,gds v sdc spef,$(call copy,$(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/6_final.$(file),$(ECO_LANE_B)/final.$(file)) &&) true
+	$(call copy,$(ECO_LANE_B)/$(ECO_LANE_LAST).odb,$(ECO_LANE_B)/final.odb)
 
 $(ECO_LANE_B)/synth.v: $(ECO_LANE_A)/synth.v
-	cp $< $@
+	$(call copy,$<,$@)
 
 $(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/abstract,$(ECO_LANE_B)/final.odb flow/dec_lane/config.mk flow/dec_lane/abstract.tcl,$(ECO_LANE_SETTING)))
 $(ECO_LANE_B)/dec_lane.lef: $(ECO_LANE_B)/stamps/abstract
 	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run RUN_SCRIPT=$(abspath flow/dec_lane/abstract.tcl) \
 	  ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=abstract_final
-	cp $(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/dec_lane.lef $@
+	$(call copy,$(ECO_LANE_RESULTS)/$(ECO_LANE_LAST)/dec_lane.lef,$@)
 
 ECO_LANE_VIEW_INPUTS = $(ECO_LANE_B)/final.odb $(ECO_LANE_B)/final.spef flow/dec_lane/config.mk flow/dec_lane/views.tcl constraints/dec_lane.sdc
 $(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call stamp_rule,$(ECO_LANE_B)/stamps/view_$(corner),$(ECO_LANE_VIEW_INPUTS),$(ECO_LANE_SETTING))))
 $(ECO_LANE_B)/dec_lane_%.lib: $(ECO_LANE_B)/stamps/view_%
-	rm -f $@
+	rm -rf $(ECO_LANE_B)/views
+	mkdir -p $(ECO_LANE_B)/views
 	$(call eco_lane_orfs,b) FLOW_VARIANT=$(ECO_LANE_LAST) run \
-	  RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) VIEW_CORNER=$* LANE_VIEW_DIR=$(abspath $(ECO_LANE_B)) \
+	  RUN_SCRIPT=$(abspath flow/dec_lane/views.tcl) VIEW_CORNER=$* LANE_VIEW_DIR=$(abspath $(ECO_LANE_B))/views \
 	  RUN_LOG_NAME_STEM=view_$*
-	test -f $@
+	mv $(ECO_LANE_B)/views/dec_lane_$*.lib $@
 
 $(ECO_LANE_B)/dec_lane_fast.lib: | $(ECO_LANE_B)/dec_lane_slow.lib
 $(ECO_LANE_B)/dec_lane_typical.lib: | $(ECO_LANE_B)/dec_lane_fast.lib
@@ -152,7 +153,7 @@ $(ECO_TOP_B)/round$(1).odb: $(ECO_TOP_B)/stamps/round$(1)
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=round$(1) run \
 	  $(call eco_settings,round$(1),$(2),$(ECO_TOP_A)/final.odb,$(TOP_SDC),$(ECO_TOP_HOLD_MARGIN),$(ECO_TOP_SETUP_MARGIN),1,$(ECO_TOP_B)/round$(1).txt) \
 	  $(ECO_TOP_BUDGETS) $(ECO_TOP_B_TRIGGERS)
-	cp $(ECO_TOP_RESULTS)/round$(1)/6_final.odb $$@
+	$(call copy,$(ECO_TOP_RESULTS)/round$(1)/6_final.odb,$$@)
 endef
 $(foreach round,$(shell seq 1 $(ECO_TOP_ROUNDS)),$(eval $(call eco_top_round,$(round),$(call eco_previous,$(round),$(ECO_TOP_A)/final.odb,$(ECO_TOP_B)))))
 
@@ -160,12 +161,12 @@ ECO_TOP_B_FILES = $(addprefix $(ECO_TOP_B)/final.,odb gds v)
 $(eval $(call stamp_rule,$(ECO_TOP_B)/stamps/final,$(ECO_TOP_B)/$(ECO_TOP_LAST).odb $(ECO_TOP_B_LANE) $(ECO_LANE_B)/final.gds $(TOP_CONFIG),$(ECO_TOP_SETTING)))
 $(ECO_TOP_B_FILES) &: $(ECO_TOP_B)/stamps/final
 	$(call eco_top_orfs,b,$(ECO_LANE_B)) FLOW_VARIANT=$(ECO_TOP_LAST) do-gds
-	cp $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.gds $(ECO_TOP_B)/final.gds
-	cp $(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.v $(ECO_TOP_B)/final.v
-	cp $(ECO_TOP_B)/$(ECO_TOP_LAST).odb $(ECO_TOP_B)/final.odb
+	$(call copy,$(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.gds,$(ECO_TOP_B)/final.gds)
+	$(call copy,$(ECO_TOP_RESULTS)/$(ECO_TOP_LAST)/6_final.v,$(ECO_TOP_B)/final.v)
+	$(call copy,$(ECO_TOP_B)/$(ECO_TOP_LAST).odb,$(ECO_TOP_B)/final.odb)
 
 $(ECO_TOP_B)/synth.v: $(ECO_TOP_A)/synth.v
-	cp $< $@
+	$(call copy,$<,$@)
 
 top-eco-b: $(ECO_TOP_B_FILES) $(ECO_TOP_B)/synth.v
 

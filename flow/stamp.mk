@@ -27,3 +27,7 @@ $(STAMPS)/sdc/$(1)_$(2).txt: constraints/$(1).sdc scripts/sdc_view.tcl FORCE
 endef
 $(foreach design,dec_lane daffodil_dec,$(foreach revision,a b,$(eval $(call sdc_view_rule,$(design),$(revision)))))
 sdc_view = $(STAMPS)/sdc/$(1)_$(2).txt
+
+# A stage's file is copied whole or not at all, since a make started again after a cut copy would take
+# the file as made.
+copy = cp $(1) $(2).part && mv $(2).part $(2)
