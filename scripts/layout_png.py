@@ -10,8 +10,11 @@ colours = {
     "store": 0x7BC47F,
     "commit": 0xE3A13B,
     "macro": 0xC0392B,
+    "lane": 0xEEF3FA,
+    "sram": 0xC0392B,
+    "clock": 0x2E7D32,
 }
-order = ["die", "logic", "flop", "store", "commit", "array", "macro"]
+order = ["die", "lane", "logic", "flop", "store", "commit", "array", "clock", "macro", "sram"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -32,8 +35,8 @@ for name in order:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{order.index(name) + 1}/0"
     properties.fill_color = colours[name]
-    properties.frame_color = 0x000000 if name in ("die", "macro") else colours[name]
-    properties.dither_pattern = 0 if name != "die" else 1
+    properties.frame_color = 0x000000 if name in ("die", "macro", "lane", "sram") else colours[name]
+    properties.dither_pattern = 1 if name in ("die", "lane") else 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
