@@ -138,7 +138,7 @@ $(SCAN_CELLS)/models.f: $(CHECKS_SIM_STAMPS)/scan_cells
 
 scan-cells: $(SCAN_CELLS)/models.f
 
-# level, top module, chains, netlists, define
+# level, top module, chains, netlists, define, vvp runs side by side
 define scan_flush
 	@mkdir -p $(SCAN_WORK)
 	@rm -f $(SCAN_WORK)/$(1)_passed
@@ -150,30 +150,32 @@ define scan_flush
 	  -c $(SCAN_CELLS)/models.f scripts/scan_flush/scan_flush_tb.sv $(4) > $(SCAN_WORK)/$(1)_compile.log 2>&1 \
 	  || { tail -n 20 $(SCAN_WORK)/$(1)_compile.log; exit 1; }
 	@! grep -v -E '$(SIM_KNOWN)' $(SCAN_WORK)/$(1)_compile.log
-	timeout $(SIM_TIMEOUT) vvp -n $(SCAN_WORK)/$(1).vvp +chains=$(SCAN_WORK)/$(1)_chains.txt \
-	  > $(SCAN_WORK)/$(1)_run.log 2>&1; status=$$?; \
-	  grep -E '^SCAN FLUSH|chain [0-9]+: length' $(SCAN_WORK)/$(1)_run.log; \
-	  test $$status -eq 0 && grep '^SCAN FLUSH PASS' $(SCAN_WORK)/$(1)_run.log > $(SCAN_WORK)/$(1)_passed.tmp
+	$(PYTHON) scripts/scan_flush/run_flush.py --level $(2) --chains $(3) --table $(SCAN_WORK)/$(1)_chains.txt \
+	  --processes $(6) --timeout $(SIM_TIMEOUT) --log $(SCAN_WORK)/$(1)_run.log $(SCAN_WORK)/$(1).vvp
+	@grep '^SCAN FLUSH PASS' $(SCAN_WORK)/$(1)_run.log > $(SCAN_WORK)/$(1)_passed.tmp
 	@mv $(SCAN_WORK)/$(1)_passed.tmp $(SCAN_WORK)/$(1)_passed
 endef
 
 scan-flush: scan-flush-lane scan-flush-top
 
-SCAN_FLUSH_INPUTS = $(SCAN_CELLS)/models.f $(SCAN_MACROS) scripts/scan_flush/scan_flush_tb.sv scripts/scan_flush/trace_chains.py
+SCAN_FLUSH_INPUTS = $(SCAN_CELLS)/models.f $(SCAN_MACROS) $(addprefix scripts/scan_flush/,scan_flush_tb.sv trace_chains.py run_flush.py)
 SCAN_FLUSH_SETTING = time-out $(SIM_TIMEOUT)
 
 $(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/scan_flush_lane,$(LANE_NETLIST) $(SCAN_FLUSH_INPUTS),$(SCAN_FLUSH_SETTING)))
 $(SCAN_WORK)/lane_passed: SHELL = /bin/bash
 $(SCAN_WORK)/lane_passed: $(CHECKS_SIM_STAMPS)/scan_flush_lane
-	$(call scan_flush,lane,dec_lane,4,$(LANE_NETLIST),)
+	$(call scan_flush,lane,dec_lane,4,$(LANE_NETLIST),,1)
 
 scan-flush-lane: $(SCAN_WORK)/lane_passed
 
-# the top runs flat with the lane netlist in all eight instances, so the lanes'
-# chains are flushed through the top's ports as well
+# The top runs flat with the lane netlist in all eight instances, so the lanes'
+# chains are flushed through the top's ports as well. Six runs of one compiled
+# bench go side by side, each shifting the pattern through six chains and zeros
+# through the others. A chain of zeros stops toggling once it is flushed, so a
+# run takes under a third of the time of all chains in one run.
 $(eval $(call stamp_rule,$(CHECKS_SIM_STAMPS)/scan_flush_top,$(TOP_NETLIST) $(LANE_NETLIST) $(SCAN_FLUSH_INPUTS),$(SCAN_FLUSH_SETTING)))
 $(SCAN_WORK)/top_passed: SHELL = /bin/bash
 $(SCAN_WORK)/top_passed: $(CHECKS_SIM_STAMPS)/scan_flush_top
-	$(call scan_flush,top,daffodil_dec,36,$(TOP_NETLIST) $(LANE_NETLIST),-DTOP_LEVEL)
+	$(call scan_flush,top,daffodil_dec,36,$(TOP_NETLIST) $(LANE_NETLIST),-DTOP_LEVEL,6)
 
 scan-flush-top: $(SCAN_WORK)/top_passed

@@ -97,6 +97,9 @@ module scan_flush_tb;
   int longest = 0;
   int shortest = 0;
   int failures = 0;
+  int first = 0;
+  int count = CHAINS;
+  bit subset = 1'b0;
 
   task automatic fail(string text);
     failures++;
@@ -113,6 +116,17 @@ module scan_flush_tb;
     logic observed;
     int cycles;
     string arrival;
+
+    // a subset shifts the pattern through its own chains only, and the others
+    // shift zeros, so each of several runs toggles only part of the die
+    if ($value$plusargs("chain_first=%d", first))
+      subset = 1'b1;
+    if ($value$plusargs("chain_count=%d", count))
+      subset = 1'b1;
+    if (first < 0 || count < 1 || first + count > CHAINS) begin
+      $display("SCAN FLUSH FAIL %s: chains %0d to %0d are not within 0 to %0d", LEVEL, first, first + count - 1, CHAINS - 1);
+      $fatal(1);
+    end
 
     if (!$value$plusargs("chains=%s", table_file)) begin
       $display("SCAN FLUSH FAIL %s: no +chains= table", LEVEL);
@@ -144,6 +158,8 @@ module scan_flush_tb;
         $display("SCAN FLUSH FAIL %s: chain %0d is missing from %s", LEVEL, i, table_file);
         $fatal(1);
       end
+      if (i < first || i >= first + count)
+        continue;
       if (length[i] > longest)
         longest = length[i];
       if (length[i] < shortest)
@@ -154,7 +170,7 @@ module scan_flush_tb;
     // bit n enters at the edge after cycle n and leaves a chain of length L in cycle n + L
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
-      for (int i = 0; i < CHAINS; i++) begin
+      for (int i = first; i < first + count; i++) begin
         observed = scan_out[i];
         if (n >= length[i]) begin
           expected = pattern(n - length[i]) ^ inversions[i][0];
@@ -172,11 +188,11 @@ module scan_flush_tb;
         if (ones[i] == MARKER_LENGTH && marker_seen[i] < 0)
           marker_seen[i] = n - MARKER_START - MARKER_LENGTH + 1;
       end
-      for (int i = 0; i < CHAINS; i++)
+      for (int i = first; i < first + count; i++)
         scan_in[i] = pattern(n);
     end
 
-    for (int i = 0; i < CHAINS; i++) begin
+    for (int i = first; i < first + count; i++) begin
       arrival = "no";
       if (marker_seen[i] >= 0)
         arrival = $sformatf("%0d", marker_seen[i]);
@@ -188,6 +204,10 @@ module scan_flush_tb;
         fail($sformatf("chain %0d: the marker arrived after %0d cycles, the netlist gives %0d flops", i, marker_seen[i], length[i]));
     end
 
+    if (failures == 0 && subset) begin
+      $display("SCAN FLUSH PASS %s: chains %0d to %0d, %0d to %0d flops, %0d shift cycles", LEVEL, first, first + count - 1, shortest, longest, cycles);
+      $finish;
+    end
     if (failures == 0) begin
       $display("SCAN FLUSH PASS %s: %0d chains of %0d to %0d flops, %0d shift cycles", LEVEL, CHAINS, shortest, longest, cycles);
       $finish;
