@@ -98,9 +98,9 @@ RELEASE_RUNS = $(addsuffix /report.json,$(addprefix $(SIGNOFF_RUNS)/,lane-releas
 
 .PHONY: release-runs
 release-runs: $(RELEASE_RUNS)
-	@for report in $^; do \
-	  printf '%s: ' $$report; $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report; \
-	done
+	@$(PYTHON) -c 'import json, sys; reports = [json.load(open(name)) for name in sys.argv[1:]]; \
+	  [print(report["name"], report["verdict"], "release" if report["release"] else "no release") for report in reports]; \
+	  sys.exit(any(report["verdict"] != "PASS" or not report["release"] for report in reports))' $^
 
 release:
 	$(MAKE) -j2 release-runs
