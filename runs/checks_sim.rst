@@ -408,3 +408,58 @@ Not checked
   synthesized.
 * Outputs are not checked in the cycles of a reset, and resets in mid-traffic
   are not run.
+
+Scan flush of the die in six runs (checks-sim-4)
+------------------------------------------------
+
+The flush of the die's 36 chains in one simulation took 39 minutes beside
+other jobs in clean-a-3, against the 60-minute
+``SIM_TIMEOUT``. The bench now takes ``+chain_first=`` and ``+chain_count=``:
+it drives the pattern into those chains only, checks and reports only them,
+and shifts zeros through the others. scripts/scan_flush/run_flush.py runs six
+such simulations of one compiled bench side by side, each under the time-out,
+and passes only if the chain table lists every chain once, every run ends
+with exactly one pass verdict for its own chains and reports each of them, and
+no log holds a fail line or a line it does not recognize. The lane's flush
+uses the same driver with one run.
+
+A chain of zeros stops toggling once its start-up unknowns are shifted out,
+so a run costs a fixed part for clocking all 37,000 flops and a small part
+for each chain that it drives. The runs were made on the final netlists of
+clean-a-2 (the databases of release 1.0), on the working tree after commit
+``29550e1``:
+
+==========================  ==================  ===============  ==============  ===========
+Run                         Machine             Each run (s)     Peak per run    Whole make
+==========================  ==================  ===============  ==============  ===========
+A, one simulation           beside other jobs   2,340            -               39 min
+A, four runs                other jobs partway  518 to 660       2.05 GB         -
+A, six runs                 idle                361 to 435       2.05 GB         -
+A, six runs                 load about 6        448 to 494       2.05 GB         9:12
+B, six runs                 load 8 to 13        420 to 489       2.05 GB         9:03
+lane A, one run             mostly idle         94               0.25 GB         1:43
+==========================  ==================  ===============  ==============  ===========
+
+The compile takes 44 s and 4.76 GB. Six runs need 12.3 GB together. Every
+chain reports the same length, inversions and marker arrival as in the single
+simulation at both revisions. The six runs were not timed beside the whole
+load of ``make signoff``; the clean run of release 1.0.1 times them there
+(runs/clean_101.rst).
+
+Bad inputs, each failing the check:
+
+* chain 3's length written as 1,034 instead of 1,035: run 0 ends with
+  ``chain 3: the marker arrived after 1035 cycles, the netlist gives 1034
+  flops`` and the driver with ``8 failed checks``;
+* chain 17 left out of the table: ``chain 17 is missing``;
+* chain 5 listed twice: ``chain 5 appears twice``;
+* a time-out of 10 s on the lane: ``vvp timed out after 10 s`` and
+  ``no result for chain 0``;
+* one run killed: ``vvp ended on signal 9``.
+
+Not checked: a chain is checked only in the run that drives it, and the held
+chains' outputs are not compared (a chain that reads another chain's data
+still fails, since it receives that chain's zeros). The six runs are split by
+chain count, not by cost, so the run that holds the top's three 1,279-flop
+chains is usually the last to end. Under ``make signoff`` both revisions'
+flushes may run at once, twelve simulations and about 25 GB.

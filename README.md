@@ -8,12 +8,14 @@ the lanes, merges their corrections and keeps the Pauli frame. It is built on
 ASAP7 with OpenROAD-flow-scripts, revision A at 960 MHz and revision B at
 1.0 GHz by timing ECO (SS, 0.63 V, 100 C).
 
-![Routed die](runs/daffodil_dec_routed.png)
+![Placed die](runs/daffodil_dec_placed.png)
 
-The routed die of revision A (and B) after the top's finish ECO of
-clean-a-2, metal layers M2 to M9 drawn by scripts/gds_png.py from
-`build/daffodil_dec/a/final.gds`: two rows of four lanes about the spine,
-the power mesh on M8 and M9 over all of it.
+The placed die of release 1.0 (`build/daffodil_dec/a/final.odb` of
+clean-a-2, drawn by scripts/placement_dump.tcl and scripts/layout_png.py):
+two rows of four lanes, each with its three SRAMs (red) towards the spine,
+the top's logic (grey) and clock buffers (green) in the 24.3 um spine and in
+the channel between the middle lanes of the lower row, and the power mesh on M8 and M9 left out. The routed die,
+metal M2 to M9, is runs/daffodil_dec_routed.png (scripts/gds_png.py).
 
 **Status: release 1.0.** Both revisions are signed off at both levels, and
 `signoff run --release` gives SIGNOFF PASS with `release: true` on every
@@ -132,20 +134,28 @@ Closed:
 
 Open:
 
-- The top's flow stages are date-based, while the lane's are
-  content-stamped. clean-a-2 kept clean-a-1's top layout because the SDC's
-  date was set back in the checkout (its change touched only sign-off's
-  `func` mode). A content stamp for the top's stages is not written.
-- The lane's finish step copies its database at every make, so revision B's
-  rounds, which depend on that file's date, run again at each `make signoff`
-  (about ten minutes in clean-a-3, with no cell changed and the same netlist
-  and views written).
-- The flush of the die's 36 chains takes 39 minutes a revision
-  (clean-a-3), against the simulation time-out of 60 minutes
-  (`SIM_TIMEOUT`); on a slower machine it could time out and fail.
-- `make signoff` puts revision A's and revision B's halves side by side only
-  with `-j2`; clean-a-3 was started without it and was split by hand
-  (runs/signoff_clean_a.rst).
+- One `make signoff` from a fresh clone is not yet shown to rebuild and sign
+  off both revisions. Up to release 1.0 (commit `29550e1`) it could not:
+  - Revision B's rounds need the lane's final database, which only the phony
+    `lane-final` wrote as a side effect, so `make -n signoff` on a fresh clone
+    stopped at "No rule to make target 'build/dec_lane/a/final.odb'".
+  - The top's synthesis and floorplan took the lane's views only as an
+    order-only prerequisite, so a changed lane did not rebuild the top.
+  - The top's later stages depended on the SDC by date.
+  - The lane's finish copied its database at every make, so revision B's
+    rounds ran again each time.
+  - The two revisions ran side by side only with `-j2`.
+
+  Release 1.0 therefore rests on databases that three makes built in one
+  folder, with the SDC's date set back by hand once and the last run split by
+  hand (runs/signoff_clean_a.rst). The makefiles now give every stage a file
+  rule and a content stamp (Building, below). The clean run that is to show
+  it, clean-101, is recorded in runs/clean_101.rst.
+- The flush of the die's 36 chains took 39 minutes a revision in clean-a-3,
+  against the 60-minute simulation time-out (`SIM_TIMEOUT`). It now runs as
+  six simulations side by side, 9 minutes at a load of 6 to 13
+  (runs/checks_sim.rst, checks-sim-4); its time beside the whole load of
+  `make signoff` is measured in clean-101.
 - The top's finish ECO repairs to revision B's period where the flow's
   extraction reads it, and revision B's rounds route again only for a real
   miss (triggers at 0 ps). Revision B's worst margins are thin: +6.4 ps of
@@ -180,19 +190,36 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,coverage` on the lane, the lane through placement with `lane-check`, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top once revision A's final databases exist, their whole runs and the own checks at 1.0 ns, side by side with revision A's runs when make runs with `-j2` (clean-a-2: about 4.5 hours from the finish ECO on) |
-| `make release` | `signoff run --release` on both levels of both revisions, after `make signoff` |
+| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top from revision A's final databases, their whole runs and the own checks at 1.0 ns. Both revisions go side by side where their files allow, three jobs at a time |
+| `make release` | `signoff run --release` on both levels of both revisions, two runs at a time; fails unless every run passes with `release: true` |
 | `make lane-eco-b`, `make top-eco-b` | revision B's ECO rounds (eco/round.tcl) on the revision A databases |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
 | `make checks-sta` | flat timing, flat insertion delay and skew, SLVT share and IR sum over both levels' whole runs |
 | `make four-state`, `make scan-flush` | the four-state RTL run and the shift simulation through every chain |
 | `make model-test`, `make cases` | the reference model's tests, and the testbench vectors it writes |
-| `make lane-final`, `make lane-views` | the lane to GDS, then its LEF and one Liberty view a corner |
+| `make lane-final`, `make lane-views` | the lane to GDS, then its LEF and one Liberty view a corner, each in a session of its own |
 | `make lane-timing TIMING_STAGE=6_final TIMING_REV=b` | the routed lane's setup at the revision B period |
 | `make top-final` | the top to GDS against the lane's views |
 
-A lane stage runs again when the content of its inputs changes, not their
-dates (scripts/stage_stamp.py).
+Every stage writes its files through a rule of its own, and every file that
+it reads is a prerequisite, through a stamp (scripts/stage_stamp.py). A
+stamp lists the SHA-256 of each input and the stage's settings (thread count,
+barred cells, margins), and is written again only when one of them changes,
+so a stage runs again for a change of content and never for a file's date,
+and a fresh clone on a finished build folder has nothing to run. The constraints enter the
+layout stages and the ECO rounds as the flow reads them, without
+`SIGNOFF_MODE` (scripts/sdc_view.tcl), so a change that only sign-off reads
+restarts no layout stage. Files are copied whole through a temporary name, so
+a `make signoff` that is stopped at any point and started again goes on from
+the last finished stage. A simulation check that fails leaves no result file
+and runs again at the next make; a timing check keeps its report, pass or
+fail, until its inputs change.
+
+The thread counts are set in the makefiles to those that built the released
+layouts: `LANE_CORES=8`, `TOP_CORES=8`, `ECO_CORES=10` and
+`SIGNOFF_CORES=5`, with `SIGNOFF_JOBS=3` jobs at a time. A stage gives the
+same layout only at the same thread count, and a changed count runs the stage
+again. `make signoff` needs a machine of 15 cores and 47 GB.
 
 Results go to `build/`, which CI and a release run start empty.
 
