@@ -29,5 +29,5 @@ $(foreach design,dec_lane daffodil_dec,$(foreach revision,a b,$(eval $(call sdc_
 sdc_view = $(STAMPS)/sdc/$(1)_$(2).txt
 
 # A stage's file is copied whole or not at all, since a make started again after a cut copy would take
-# the file as made.
-copy = cp $(1) $(2).part && mv $(2).part $(2)
+# the file as made. Revision B's folders exist only once a file is copied there.
+copy = mkdir -p $(dir $(2)) && cp $(1) $(2).part && mv $(2).part $(2)
