@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 5
 CI_CORES ?= 8
 
 include flow/stamp.mk
+.DEFAULT_GOAL := all
 include flow/dec_lane.mk
 include flow/daffodil_dec.mk
 include flow/checks_sta.mk
@@ -15,7 +16,7 @@ include flow/checks_sim.mk
 .PHONY: all ci ci-function ci-flow model-test cases function-top function-lane early-lane early-top signoff signoff-a signoff-b \
   signoff-lane signoff-top signoff-lane-b signoff-top-b release
 
-all: lane-place top-floorplan
+all: signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
