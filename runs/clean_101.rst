@@ -40,20 +40,71 @@ release 1.0's, up to the checkout path in the ``src`` attributes. A second
 build folder, print ``stamp synth: unchanged`` and run nothing. ``make ci``
 on a fresh clone with an empty HOME passes in 20 minutes 43 seconds.
 
-The run
--------
+First start at bbd85ee (clean-101-1)
+------------------------------------
 
 A fresh clone of ``bbd85ee``, an empty build folder linked as ``build`` and an
-empty HOME, on a machine of 15 cores and 47 GB:
+empty HOME, on a machine of 15 cores and 47 GB, ran
 
 .. code-block:: none
 
    make signoff
 
-with each output line timed (the log is not committed). The starts:
+from 16:09 with each output line timed (the log is not committed). It built
+the lane from RTL and revision B's lane round, final and views, and the top
+through its clock tree. The copies of revision A's netlists into revision B's
+folders (``build/dec_lane/b/synth.v`` and ``build/daffodil_dec/b/synth.v``)
+failed, because those folders did not exist yet::
+
+    cp: cannot create regular file 'build/dec_lane/b/synth.v.part': No such file or directory
+    make[1]: *** [flow/eco.mk:124: build/dec_lane/b/synth.v] Error 1
+
+``make -k`` went on with revision A, but neither of revision B's sign-off runs
+could start. The run was stopped at 17:41 during the top's routing, the copy
+now makes its folder first (``1367b73``), and the clean run was started again
+from an empty build folder on the new commit (below).
+
+What clean-101-1 built equals release 1.0's (clean-a-2's databases) exactly:
+
+* the lane's final DEF, netlist, LEF and all three Liberty views, byte for
+  byte (the DEF's header lines aside), and revision B's lane netlist;
+* the top's synthesized netlist, up to the checkout path in its ``src``
+  attributes, and its floorplan, placed and clock-tree databases, byte for
+  byte;
+* revision B's lane round: "nothing short of its margin: the outputs are
+  copies of the start database".
+
+Its stage times (scripts/stage_times.py, from the stamp's date to the
+file's; the views wait for one another, so their times overlap):
+
+=======================  =========
+Stage                    Minutes
+=======================  =========
+lane synthesis           3.6
+lane floorplan           1.7
+lane placement           8.4
+lane clock tree          1.8
+lane routing             55.9
+lane finish and GDS      4.7
+lane views and LEF       3.1
+revision B lane round    2.5
+revision B lane views    2.8
+top synthesis            1.0
+top floorplan            1.2
+top placement            7.1
+top clock tree           2.4
+=======================  =========
+
+The run (clean-101)
+-------------------
+
+A fresh clone of ``c786577`` (``1367b73`` and a default goal of ``make``
+with no target, which is ``make signoff``), an empty build folder and an empty
+HOME, with the same command. ``make -n signoff`` on this clone before the run
+ends with status 0 and no error. The starts:
 
 =====  ===================  ===================================================
 Start  Time                 Began with
 =====  ===================  ===================================================
-1      2026-12-25 16:09:09  lane synthesis, on the empty build folder
+1      2026-12-25 17:41:49  lane synthesis, on the empty build folder
 =====  ===================  ===================================================
