@@ -46,6 +46,13 @@ Release 1.0 rests on commit `75890fc` and the runs clean-a-3,
 lane-a-release, top-a-release, lane-b-release and top-b-release. What stays
 open is listed under Closed and open.
 
+Release 1.0.1 is under way: the same design, constraints and layouts, built
+and signed off by one `make signoff` from a fresh clone. The makefiles were
+rebuilt for it (Building), and its clean run, clean-101, started on commit
+`c786577` (runs/clean_101.rst). A first start on `bbd85ee` rebuilt the
+lane, revision B's lane round and the top through its clock tree byte for
+byte equal to release 1.0's before a missing folder stopped revision B.
+
 ## RTL and netlist freeze
 
 The RTL is frozen at commit `a45b60f`. No run since the trial netlist has
@@ -190,7 +197,7 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,coverage` on the lane, the lane through placement with `lane-check`, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top from revision A's final databases, their whole runs and the own checks at 1.0 ns. Both revisions go side by side where their files allow, three jobs at a time |
+| `make`, `make signoff` | revision A: both levels to GDS, the top's finish ECO, `signoff` whole on the lane and then the top with `--record`, and the own checks; revision B: ECO rounds on the lane and the top from revision A's final databases, their whole runs and the own checks at 1.0 ns. Both revisions go side by side where their files allow, three jobs at a time |
 | `make release` | `signoff run --release` on both levels of both revisions, two runs at a time; fails unless every run passes with `release: true` |
 | `make lane-eco-b`, `make top-eco-b` | revision B's ECO rounds (eco/round.tcl) on the revision A databases |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
