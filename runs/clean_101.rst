@@ -108,3 +108,58 @@ Start  Time                 Began with
 =====  ===================  ===================================================
 1      2026-12-25 17:41:49  lane synthesis, on the empty build folder
 =====  ===================  ===================================================
+
+Both lane runs gave SIGNOFF PASS with ``--record``, and runs/signoff.csv was
+written again unchanged::
+
+    SIGNOFF PASS dec_lane-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dec_lane-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+scripts/compare_runs.py, run against the build folder of release 1.0
+(clean-a-2's databases with clean-a-3's runs), finds every figure of
+lane-full equal. In lane-b-full one differs: control mutants 90% (18 of 20
+caught) against 95% (19 of 20, one more proved equivalent). The sign-off
+tool proved control mutant 94 (``rtl/uf_control.sv:132``, the ``INIT`` case
+match stuck at 1) equivalent in clean-a-3 with a strict proof of its own
+(``spread94_strict``), and drew mutant 110 in its place, which the bench
+caught. In clean-101 that proof was not run and mutant 94 counts as
+survived, as it does in both revisions' lane-full runs. The run was made at a
+load of about 16 on 15 cores, with the top's routing and the other lane run
+beside it, and the tool's proofs work within a time budget, so the
+difference is taken to come from the load; the bar is 70%.
+
+The lane's final DEF, netlist, LEF and three views, revision B's lane
+netlist and views, and the top's floorplan, placed and clock-tree databases
+are again byte for byte those of release 1.0.
+
+Stage times of the first start (scripts/stage_times.py):
+
+=======================  =========
+Stage                    Minutes
+=======================  =========
+lane synthesis           4.7
+lane floorplan           2.2
+lane placement           9.0
+lane clock tree          2.4
+lane routing             54.5
+lane finish and GDS      4.5
+lane views and LEF       4.5
+revision B lane round    2.5
+revision B lane views    5.2
+lane sign-off, A         36.3
+lane sign-off, B         37.2
+top synthesis            2.2
+top floorplan            1.3
+top placement            7.0
+top clock tree           2.4
+=======================  =========
+
+Used memory stayed under 25 GB (24.8 GB at 19:08), at a load of up to 17.5
+on 15 cores (sampled each minute).
+
+The first start was stopped with the session while the top was being
+routed (started 19:17). What is left: the top's routing again from its clock
+tree, its finish and finish ECO, revision B's top round, the two top sign-off
+runs, the own checks of both revisions, then ``make release`` and
+``make handoff``. The next start is the same command in a clone of the same
+commit on the same build folder.

@@ -48,10 +48,14 @@ open is listed under Closed and open.
 
 Release 1.0.1 is under way: the same design, constraints and layouts, built
 and signed off by one `make signoff` from a fresh clone. The makefiles were
-rebuilt for it (Building), and its clean run, clean-101, started on commit
-`c786577` (runs/clean_101.rst). A first start on `bbd85ee` rebuilt the
-lane, revision B's lane round and the top through its clock tree byte for
-byte equal to release 1.0's before a missing folder stopped revision B.
+rebuilt for it (Building), and its clean run, clean-101, was started on
+commit `c786577` with an empty build folder (runs/clean_101.rst). Its first
+start rebuilt the lane and the top through its clock tree byte for byte
+equal to release 1.0's, and both lane runs gave SIGNOFF PASS with every
+figure equal to release 1.0's but one (lane-b-101's control mutants, 90%
+against 95%, the record gives the cause). It stopped with the session while
+the top was being routed, and goes on at its next start. Release 1.0.1 is
+not declared yet.
 
 ## RTL and netlist freeze
 
@@ -157,7 +161,10 @@ Open:
   folder, with the SDC's date set back by hand once and the last run split by
   hand (runs/signoff_clean_a.rst). The makefiles now give every stage a file
   rule and a content stamp (Building, below). The clean run that is to show
-  it, clean-101, is recorded in runs/clean_101.rst.
+  it, clean-101, has built and signed off the lane of both revisions and is
+  to go on from the top's routing (runs/clean_101.rst). A first start on
+  `bbd85ee` found that revision B's netlist copies did not make their folder,
+  which `1367b73` mends.
 - The flush of the die's 36 chains took 39 minutes a revision in clean-a-3,
   against the 60-minute simulation time-out (`SIM_TIMEOUT`). It now runs as
   six simulations side by side, 9 minutes at a load of 6 to 13
