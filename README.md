@@ -227,7 +227,8 @@ restarts no layout stage. Files are copied whole through a temporary name, so
 a `make signoff` that is stopped at any point and started again goes on from
 the last finished stage. A simulation check that fails leaves no result file
 and runs again at the next make; a timing check keeps its report, pass or
-fail, until its inputs change.
+fail, until its inputs change. `make -n` cannot tell which stamps would
+change, so it lists every stage of a finished build as well.
 
 The thread counts are set in the makefiles to those that built the released
 layouts: `LANE_CORES=8`, `TOP_CORES=8`, `ECO_CORES=10` and
