@@ -59,6 +59,10 @@ checks-clean-3             8       flat       +48.1 (A)   0        +5.9    -    
 checks-b-3                 8       flat       +6.4        0        +5.9    -         -    -            signoff_clean_a.rst
 lane-a-101                 8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        clean_101.rst
 lane-b-101                 8       sign-off   +139.8      0        +10.8   0         0    5,818        clean_101.rst
+top-a-101                  8       sign-off   +48.1 (A)   0        +6.5    0         0    2,937        clean_101.rst
+top-b-101                  8       sign-off   +6.4        0        +6.5    0         0    2,937        clean_101.rst
+checks-101                 8       flat       +48.1 (A)   0        +5.9    -         -    -            clean_101.rst
+checks-b-101               8       flat       +6.4        0        +5.9    -         -    -            clean_101.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -102,4 +106,7 @@ same databases, on which release 1.0 rests with clean-a-3.
 Rows of clean-101: lane-a-101 and lane-b-101 are the whole lane runs of the
 clean run of release 1.0.1, built from RTL in a fresh clone by one
 ``make signoff``; every figure equals lane-a-clean-3's and lane-b-3's but
-the control mutants of lane-b-101 (runs/clean_101.rst).
+the control mutants of lane-b-101 (runs/clean_101.rst). top-a-101 and
+top-b-101 are its whole top runs and checks-101 and checks-b-101 its own
+checks, each equal to top-a-clean-3, top-b-3, checks-clean-3 and checks-b-3
+in every figure.

@@ -48,14 +48,21 @@ open is listed under Closed and open.
 
 Release 1.0.1 is under way: the same design, constraints and layouts, built
 and signed off by one `make signoff` from a fresh clone. The makefiles were
-rebuilt for it (Building), and its clean run, clean-101, was started on
-commit `c786577` with an empty build folder (runs/clean_101.rst). Its first
-start rebuilt the lane and the top through its clock tree byte for byte
-equal to release 1.0's, and both lane runs gave SIGNOFF PASS with every
-figure equal to release 1.0's but one (lane-b-101's control mutants, 90%
-against 95%, the record gives the cause). It stopped with the session while
-the top was being routed, and goes on at its next start. Release 1.0.1 is
-not declared yet.
+rebuilt for it (Building). Its clean run, clean-101, ran `make signoff` in a
+fresh clone of commit `c786577` on an empty build folder with an empty HOME,
+in two starts (the first stopped with a session during the top's routing,
+the second went on from there), with no date edit, hand split or target
+named by hand (runs/clean_101.rst). It gave SIGNOFF PASS at both levels of
+both revisions (lane-a-101, top-a-101, lane-b-101, top-b-101) and every own
+check passing (checks-101, checks-b-101), with every figure of the table
+below equal to release 1.0's but lane-b-101's control mutants (90% against
+95%, the record gives the cause), and databases equal to release 1.0's byte
+for byte (the GDS up to its dates). A second `make signoff` straight after
+ran no stage (11 seconds). `make release` in that clone is not finished: its
+lane-release run was ended by the kernel for want of memory, since it was
+started beside the own checks (the record gives the cause), and must run
+again; `make handoff` has not run there yet. Release 1.0.1 is not declared
+yet.
 
 ## RTL and netlist freeze
 
@@ -89,7 +96,10 @@ clean-a-2 (commit `965a818`): the lane's layout and the top's layout up to
 its finish ECO are those that clean-a-1 built from RTL on an empty folder
 (commit `0f55a3f`), and the top's finish ECO and revision B's rounds are
 clean-a-2's. Every sign-off figure of clean-a-3 equals clean-a-2's
-(runs/signoff.csv is written again unchanged).
+(runs/signoff.csv is written again unchanged). The clean run clean-101 (commit `c786577`,
+runs/clean_101.rst) gave every figure of the table again, from RTL on an
+empty build folder, except lane-b-101's control mutants (90%, the record
+gives the cause).
 
 | Target | Specification | Revision A (960 MHz) | Revision B (1.0 GHz) | Runs |
 |---|---|---|---|---|
@@ -145,31 +155,25 @@ Closed:
 
 Open:
 
-- One `make signoff` from a fresh clone is not yet shown to rebuild and sign
-  off both revisions. Up to release 1.0 (commit `29550e1`) it could not:
-  - Revision B's rounds need the lane's final database, which only the phony
-    `lane-final` wrote as a side effect, so `make -n signoff` on a fresh clone
-    stopped at "No rule to make target 'build/dec_lane/a/final.odb'".
-  - The top's synthesis and floorplan took the lane's views only as an
-    order-only prerequisite, so a changed lane did not rebuild the top.
-  - The top's later stages depended on the SDC by date.
-  - The lane's finish copied its database at every make, so revision B's
-    rounds ran again each time.
-  - The two revisions ran side by side only with `-j2`.
-
-  Release 1.0 therefore rests on databases that three makes built in one
-  folder, with the SDC's date set back by hand once and the last run split by
-  hand (runs/signoff_clean_a.rst). The makefiles now give every stage a file
-  rule and a content stamp (Building, below). The clean run that is to show
-  it, clean-101, has built and signed off the lane of both revisions and is
-  to go on from the top's routing (runs/clean_101.rst). A first start on
-  `bbd85ee` found that revision B's netlist copies did not make their folder,
-  which `1367b73` mends.
-- The flush of the die's 36 chains took 39 minutes a revision in clean-a-3,
-  against the 60-minute simulation time-out (`SIM_TIMEOUT`). It now runs as
-  six simulations side by side, 9 minutes at a load of 6 to 13
-  (runs/checks_sim.rst, checks-sim-4); its time beside the whole load of
-  `make signoff` is measured in clean-101.
+- Release 1.0.1 is not declared. One `make signoff` from a fresh clone now
+  rebuilds and signs off both revisions (clean-101, commit `c786577`, two
+  starts, runs/clean_101.rst), which up to release 1.0 (commit `29550e1`)
+  it could not: revision B's rounds needed the lane's final database, which
+  only the phony `lane-final` wrote; the top took the lane's views
+  order-only and the SDC by date; the lane's finish copied its database at
+  every make; and the revisions ran side by side only with `-j2`. What is
+  left: `make release` in the clean-101 clone, whose lane-release run ran
+  out of memory beside the own checks and must run again alone, and
+  `make handoff` there. Release 1.0 rests on databases that three makes built
+  in one folder, with the SDC's date set back by hand once and the last run
+  split by hand (runs/signoff_clean_a.rst); clean-101 rebuilt the same
+  databases.
+- The die's scan flush runs as six simulations side by side: in clean-101,
+  beside the other revision's flush, the flat timing and two release runs (a
+  load of 22 to 29 on 15 cores), each run took at most 1,113 s against its
+  3,600 s time-out (`SIM_TIMEOUT`). Both revisions' flushes take about
+  12 GB each; beside them, the flat timing and two release runs took the
+  machine's 47 GB to its end once (above).
 - The top's finish ECO repairs to revision B's period where the flow's
   extraction reads it, and revision B's rounds route again only for a real
   miss (triggers at 0 ps). Revision B's worst margins are thin: +6.4 ps of
@@ -234,7 +238,13 @@ The thread counts are set in the makefiles to those that built the released
 layouts: `LANE_CORES=8`, `TOP_CORES=8`, `ECO_CORES=10` and
 `SIGNOFF_CORES=5`, with `SIGNOFF_JOBS=3` jobs at a time. A stage gives the
 same layout only at the same thread count, and a changed count runs the stage
-again. `make signoff` needs a machine of 15 cores and 47 GB.
+again. `make signoff` needs a machine of 15 cores and 47 GB. In clean-101
+it ran 7 hours 48 minutes in two starts (the top's routing, started in the
+first, ran again whole in the second), with at most 24.8 GB used while
+nothing else ran; with two release runs beside its own checks the machine's
+memory ran out once (runs/clean_101.rst). Its longest stages are the lane's
+routing (55 minutes), the top's routing (81), the top's finish ECO (89) and
+the top's two sign-off runs (94 side by side).
 
 Results go to `build/`, which CI and a release run start empty.
 
