@@ -288,7 +288,13 @@ FAIL (``routing: openroad exited with -9``), for want of memory, not for
 the layout. Nothing of ``make signoff`` was ended: each of its checks ran to
 its verdict, as listed above.
 
-The release runs were still running when this record was written;
-lane-release must run again alone, after its folder is removed, since its
-report stands until its inputs change. ``make handoff`` has not been run in
+lane-release ended at 01:58:55 with every other check passing::
+
+    SIGNOFF FAIL dec_lane-a (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+lane-b-release and top-release (started 01:59) were still running when this
+record was written, and top-b-release had not started. lane-release must
+run again alone, after its folder is removed, since its report stands until
+its inputs change; a second ``make release`` then runs only that run and
+prints all four verdicts. ``make handoff`` has not been run in
 this clone. Both, and the declaration of release 1.0.1, are still to come.
