@@ -271,7 +271,7 @@ The sequence at power-up is:
 3. Release both. Their order is free.
 4. Read the ID register until the transfer ends without ``apb_pslverr``.
    Until the core's release has crossed into the APB domain, every transfer
-   ends at once with ``apb_pslverr``, returns zero and changes nothing.
+   ends with ``apb_pslverr``, returns zero and changes nothing.
 5. Offer records. A record is taken at a ``clk`` edge where ``rec_valid``
    and ``rec_ready`` are both high, and ``rec_ready`` stays low until the
    core is out of reset. After reset every lane is enabled (LANE_EN = 0xFF)

@@ -89,9 +89,10 @@ ignored and completes without ``apb_pslverr``. Bits above a register's fields
 read as zero. A transfer takes four to eight wait states, and exactly eight
 when its setup phase starts in the ``apb_clk`` cycle in which ``apb_rst_n``
 rises and it does not end with ``apb_pslverr``. A transfer that ends
-with ``apb_pslverr`` takes one wait state, or up to four when the core reset
-arrives while it waits or when it starts within three ``apb_clk`` cycles of the
-release of ``apb_rst_n``. Counters marked (s) saturate at their largest value,
+with ``apb_pslverr`` takes one wait state, or up to four when ``rst_n`` falls
+while it is in progress or in the three ``apb_clk`` cycles before its setup
+phase, or when it starts within three ``apb_clk`` cycles of the release of
+``apb_rst_n``. Counters marked (s) saturate at their largest value,
 the others wrap. Every register is reset by ``rst_n``.
 
 =================  =======  =======  =========  ==================================================
