@@ -641,3 +641,56 @@ free inputs, but the RTL has no scan chains, so shift is not covered. The
 proofs are of the RTL as Yosys reads it with ``read_slang``, not of a netlist.
 The signoff tool's mutants check was not run again, so its figures above are
 unchanged and numbers 1, 8 and 97 still count there as survivors.
+
+Equivalence check of the top's control survivor 95 (equiv-95-1)
+---------------------------------------------------------------
+
+Number 95 of the top's control draw makes ``peel`` of row 2's commit logic in
+``u_lane6.u_array`` stuck at 1 as the load condition of ``sel_space``
+(rtl/uf_array.sv:335), so that row's selection loads at every edge of the
+array clock instead of only at the edge that ends PEEL. It lies inside the
+lane, so it was checked at the lane's ports by the method above:
+``top95_peel_row2.patch`` changes ``if (peel)`` to ``if (peel | (i == 2))``,
+which is the mutant in row 2 of every lane, and ``top95_peel_row2.unmatched``
+leaves ``u_array.sel_space`` unmatched in both copies.
+
+Argument. ``sel_space`` is clocked by the gated array clock, whose enable is
+``step_start | array_busy``. ``array_busy`` falls at the edge that ends PEEL,
+and ``step_start`` needs ``phase`` IDLE. ``lane_commit`` reads row 2 of
+``sel_space`` in the fourth of the ten COMMIT cycles, which follow PEEL, so
+between the last load of the original and that read the array clock stops
+and neither copy loads again. With ``test_mode`` at 1 the array clock runs
+on, and the mutant loads again during COMMIT.
+
+==============  ==========================  ==================================  =======
+Run             ``scan_en``, ``test_mode``  Verdict                             Time
+==============  ==========================  ==================================  =======
+equiv-95-0      free                        FAIL (undecided): ``pdr`` reached   3,070 s
+                                            its 2,400 s limit in frame 24
+equiv-95-1      held at 0                   proved, unbounded from reset        694 s
+bad-fence-func  held at 0                   FAIL (counterexample in frame 5),   88 s
+                                            as it must
+==============  ==========================  ==================================  =======
+
+equiv-95-0 was the first try, without the functional-mode switch; its folder
+was not kept. A case with a ``CASE.func`` file (or ``MUTANT_EQUIV_FUNC_ONLY=1``) reads the
+harness with ``FUNC_ONLY`` defined, which ties the lane's ``scan_en`` and
+``test_mode`` to 0; run.sh fails if it cannot mark the harness line. The
+closing lines of equiv-95-1::
+
+    mutant-equiv: top95_peel_row2: 1417 registers, 1 unmatched, 4492 bits checked, mode prove, functional mode only
+    mutant-equiv: top95_peel_row2: No output asserted in 12 frames. Resource limit reached (conf limit 0). Time =     6.33 sec
+    mutant-equiv: top95_peel_row2: Invariant F[12] : 176 clauses with 0 flops (out of 92) (cex = 0, ave = 6.50)
+    mutant-equiv: top95_peel_row2: Property proved.  Time =     0.22 sec
+    mutant-equiv: top95_peel_row2: PROVED, 694 s
+
+bad-fence-func is ``bad_fence_compare.patch`` run with
+``MUTANT_EQUIV_FUNC_ONLY=1``: it fails with a counterexample as in every
+mode, so the functional-mode harness still finds a difference.
+
+Number 95 is therefore equivalent to the RTL at the lane's ports in the
+functional mode, from reset, for every input that keeps to the port rules and
+every SRAM content; lane 6 of the top is that lane. It is not proved with
+``test_mode`` free, and the RTL has no scan chains, so shift is not covered.
+The signoff tool's mutants check still counts it as a survivor (control 19 of
+20, 95%, in top-a-rel11 and top-b-rel11).

@@ -76,8 +76,18 @@ module harness (
     end
   end
 
+  // A case checked in the functional mode only is read with FUNC_ONLY defined,
+  // and the lane then sees scan_en and test_mode at 0.
+`ifdef FUNC_ONLY
+  localparam logic FUNC_ONLY = 1'b1;
+`else
+  localparam logic FUNC_ONLY = 1'b0;
+`endif
+
   miter u_miter (
     .rst_n       (lane_rst_n),
+    .scan_en     (scan_en & ~FUNC_ONLY),
+    .test_mode   (test_mode & ~FUNC_ONLY),
     .rec_valid   (record_sent),
     .seq_step    (seq_step & ~in_reset),
     .corr_credit (credit_sent),

@@ -11,7 +11,7 @@ root=$(cd "$here/../.." && pwd)
 out=${MUTANT_EQUIV_OUT:-$root/build/h-mutants}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-cases=${*:-lane1_array_gate lane8_ingress_access lane97_even_enable}
+cases=${*:-lane1_array_gate lane8_ingress_access lane97_even_enable top95_peel_row2}
 search_frames=${MUTANT_EQUIV_SEARCH_FRAMES:-12}
 gla_seconds=${MUTANT_EQUIV_GLA_SECONDS:-600}
 pdr_seconds=${MUTANT_EQUIV_PDR_SECONDS:-2400}
@@ -45,6 +45,14 @@ for name in $cases; do
     exit 1
   fi
   cp "$here"/prepare.ys "$here"/miter.ys "$here"/aiger.ys "$here"/cut_point.v "$here"/harness.sv "$work/"
+  # CASE.func marks a case checked in the functional mode only (scan_en and test_mode at 0)
+  if [ -f "$here/$name.func" ] || [ -n "${MUTANT_EQUIV_FUNC_ONLY:-}" ]; then
+    sed -i 's/^read_verilog -formal -sv harness.sv$/read_verilog -formal -sv -DFUNC_ONLY harness.sv/' "$work/miter.ys"
+    grep -q -- '-DFUNC_ONLY harness.sv' "$work/miter.ys" || { echo "mutant-equiv: $name: miter.ys has no harness line to mark"; exit 1; }
+    func_only="functional mode only"
+  else
+    func_only="every mode"
+  fi
   : > "$work/gold.f"
   : > "$work/gate.f"
   for source in $sources; do
@@ -73,7 +81,7 @@ for name in $cases; do
   yosys -qq -l miter.log miter.ys > /dev/null 2>&1 || { tail -n 5 miter.log; exit 1; }
   yosys -qq -l aiger.log aiger.ys > /dev/null 2>&1 || { tail -n 5 aiger.log; exit 1; }
   python3 "$here/tie_init.py" aiger miter.aim miter.aag joined.aig | tee tie.log
-  echo "mutant-equiv: $name: $(wc -l < gold.registers) registers, $(wc -l < unmatched.txt) unmatched, $(cat matched.txt | grep -o '[0-9]* objects' | cut -d' ' -f1) bits checked, mode $mode"
+  echo "mutant-equiv: $name: $(wc -l < gold.registers) registers, $(wc -l < unmatched.txt) unmatched, $(cat matched.txt | grep -o '[0-9]* objects' | cut -d' ' -f1) bits checked, mode $mode, $func_only"
 
   # counterexample search, then the proof
   verdict=""
