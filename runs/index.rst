@@ -69,6 +69,17 @@ top-a-relay                8       sign-off   +59.3 (A)   0        +2.0    0    
 top-b-relay                8       sign-off   +17.6       0        +2.0    0         0    2,925        apb_reset_relay.rst
 checks-relay               8       flat       +59.3 (A)   0        +2.0    -         -    -            apb_reset_relay.rst
 checks-b-relay             8       flat       +17.6       0        +2.0    -         -    -            apb_reset_relay.rst
+lane-a-relay-2             8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        release_11.rst
+lane-b-relay-2             8       sign-off   +139.8      0        +10.8   0         0    5,818        release_11.rst
+top-a-relay-2              8       sign-off   +59.3 (A)   0        +2.0    0         0    2,925        release_11.rst
+top-b-relay-2              8       sign-off   +17.6       0        +2.0    0         0    2,925        release_11.rst
+checks-relay-2             8       flat       +59.3 (A)   0        +2.0    -         -    -            release_11.rst
+checks-b-relay-2           8       flat       +17.6       0        +2.0    -         -    -            release_11.rst
+lane-a-rel11               8       sign-off   +181.5 (A)  0        +10.8   0         0    5,818        release_11.rst
+top-a-rel11                8       sign-off   +59.3 (A)   0        +2.0    0         0    2,925        release_11.rst
+lane-b-rel11               8       sign-off   +139.8      0        +10.8   0         0    5,818        release_11.rst
+top-b-rel11                8       sign-off   +17.6       0        +2.0    0         0    2,925        release_11.rst
+equiv-95-1                 8       RTL        -           -        -       -         -    -            bench_mutants.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -120,3 +131,9 @@ in every figure.
 Rows of relay-1: the whole runs and own checks of both revisions rebuilt
 from the RTL with the APB reset register by one ``make signoff`` in a fresh
 clone (runs/apb_reset_relay.rst). The lane's figures equal release 1.0's.
+
+Rows of relay-2: the whole runs with ``--record``, the own checks and the
+release runs of release 1.1, on relay-1's databases with the testbench of
+``ae4fcdc`` (runs/release_11.rst). Every figure equals relay-1's but the
+mutant figures. equiv-95-1 is the formal equivalence run of the top's
+control survivor 95 at the lane's ports.

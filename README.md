@@ -18,8 +18,9 @@ between the middle lanes of the lower row, and the power mesh on M8 and M9
 left out. The routed die, metal M2 to M9, is runs/daffodil_dec_routed.png
 (scripts/gds_png.py, from the same run's GDS).
 
-**Status: both revisions signed off on the RTL with the APB reset
-register.** Release 1.0 (commit `75890fc`) was signed off on an RTL in which
+**Status: release 1.1, both revisions signed off with the release bars on
+the RTL with the APB reset register.** Release 1.0 (commit `75890fc`) was
+signed off on an RTL in which
 an `apb_rst_n` fall at the `apb_clk` edge that starts a transfer could make
 the core perform a write that nobody issued. The RTL is mended (commit
 `d0d91c5`: one plain `apb_clk` register, `u_apb_reset_relay`, after the APB
@@ -38,14 +39,24 @@ that any stage reads equal those of the clone):
   at 595 ps, SLVT share, IR sum, the scan flush of every chain at both
   levels, the four-state runs and the reset-path check.
 
-The figures below come from relay-1. Commit `ae4fcdc` then added the better
-tests for two survivors of the top's mutant draw (testbench and vectors
-only), whose whole sign-off runs have not been repeated; `make signoff` at
-that commit runs the four sign-off runs and the flat checks again and no
-layout stage. `make handoff` built both revisions' views from relay-1's
-databases; `make release` has not run on them, so no release is declared on
-the mended RTL. What stays open is listed under Closed
-and open.
+Commit `ae4fcdc` then added the better tests for two survivors of the top's
+mutant draw (testbench and vectors only). Run relay-2 (runs/release_11.rst),
+in a fresh clone of commit `3ea363d` on relay-1's build folder, ran no layout
+stage and judged relay-1's databases with those tests:
+
+- release 1.1: `make release-runs` passed, with SIGNOFF PASS and release
+  true at the lane and the top of both revisions (lane-a-rel11 29 passed,
+  top-a-rel11 30, lane-b-rel11 30, top-b-rel11 31);
+- `make signoff`: the four whole runs with `--record` (lane-a-relay-2,
+  top-a-relay-2, lane-b-relay-2, top-b-relay-2) and every own check of both
+  revisions passed again, and a second `make signoff` ran no stage in 11
+  seconds.
+
+Every figure below comes from relay-1, and relay-2 gave each again on the
+same databases, except the mutant figures, which come from relay-2. `make handoff` built both
+revisions' views from the same databases. The files that any stage reads are
+the same at `3ea363d` and at the commit that landed relay-2's record. What
+stays open is listed under Closed and open.
 
 ## RTL and netlist freeze
 
@@ -74,10 +85,12 @@ Figures come from relay-1 (commit `b26d09e`, runs/apb_reset_relay.rst): the
 whole runs lane-a-relay, top-a-relay, lane-b-relay and top-b-relay, and the
 own checks checks-relay (revision A) and checks-b-relay (revision B). The
 lane's figures equal release 1.0's; the top's come from its new layout.
+relay-2 (commit `3ea363d`, runs/release_11.rst) gave every one of them again
+on the same databases, and the mutant figures come from it.
 
 | Target | Specification | Revision A (960 MHz) | Revision B (1.0 GHz) | Runs |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | lane PASS (28 passed), top PASS (29 passed), whole | lane PASS (29 passed), top PASS (30 passed), whole | lane-a-relay, top-a-relay; lane-b-relay, top-b-relay |
+| Sign-off | SIGNOFF PASS | lane PASS (28 passed), top PASS (29 passed), whole; with the release bars lane 29, top 30 passed | lane PASS (29 passed), top PASS (30 passed), whole; with the release bars lane 30, top 31 passed | lane-a-relay, top-a-relay, lane-b-relay, top-b-relay; relay-2's lane-a-rel11, top-a-rel11, lane-b-rel11, top-b-rel11 |
 | Core clock, setup | 0 ps at SS | top +59.3 ps over the die; lane +181.5 ps | top +17.6 ps over the die; lane +139.8 ps | top-a-relay, lane-a-relay; top-b-relay, lane-b-relay |
 | Hold, every corner | 0 ps | top +2.0 ps, lane +10.8 ps (FF) | top +2.0 ps, lane +10.8 ps (FF) | same |
 | Flat timing, both levels | every mode and corner | func +59.3 ps setup (SS), +2.0 ps hold (FF); shift +4,371.2 ps, +2.0 ps | func +17.6 ps (SS), +2.0 ps hold (FF); shift +4,371.2 ps, +2.0 ps | checks-relay, checks-b-relay |
@@ -93,7 +106,7 @@ lane's figures equal release 1.0's; the top's come from its new layout.
 | Static IR drop | 3% (2% top, 1% lane) | sum 2.72%: top 1.76%, lane 0.96% | sum 2.79%: top 1.80%, lane 0.99% | checks-relay, checks-b-relay |
 | Power (TT, workload) | - | top 134.3 mW with 8 lanes at 16.08 mW | 137.7 mW, lanes at 16.48 mW | top-a-relay, top-b-relay |
 | Coverage | 90% lines and branches | lane 99.4% / 99.4%; top 99.7% / 98.7% | same RTL | lane-a-relay, top-a-relay |
-| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 95%); top 28 of 30 (93.3%, control 95%), 30 of 30 with the tests of `ae4fcdc` in `make ci` | lane control 90%; top the same as A | lane-a-relay, top-a-relay, lane-b-relay |
+| Mutants | 85% (control 70%) | lane 28 of 30 (93.3%, control 90%); top 30 of 30 (100%, control 95%) | lane 28 of 30 (control 95%); top the same as A | relay-2: every whole and release run |
 | DRC, LVS | no judged violation | 0 at both levels, LVS passes | 0 at both levels, LVS passes | all four sign-off runs |
 | Scan flush, four-state | every chain; bad input rejected | lane: 4 chains flush (1,123 shift cycles); die: 36 chains of 60 to 1,279 flops flush (1,367 shift cycles); four-state passes on the RTL and on both levels' synthesized and final netlists | lane and die: every chain flushes; four-state passes on both final netlists | checks-relay, checks-b-relay |
 | Reset paths | every register reset on its own clock | 0 faults, 2 retiming registers | same RTL | checks-relay, `make ci` |
@@ -131,26 +144,32 @@ Closed:
   1.0 ns.
 - The hand-off views of both revisions from relay-1's databases (`make
   handoff`, build/handoff/).
+- Release 1.1 (relay-2, runs/release_11.rst): `make release-runs` passed on
+  both levels of both revisions, on relay-1's databases with the testbench of
+  `ae4fcdc`, which catches 30 of 30 of the top's mutant draw in every run.
 - Release 1.0 (commit `75890fc`, runs/signoff_clean_a.rst), on the RTL
-  before the APB reset fix.
+  before the APB reset fix, superseded by release 1.1.
+- Survivor 95 of the top's control draw is equivalent to the RTL at the
+  lane's ports in the functional mode: a formal equivalence run proved it
+  unbounded from reset (equiv-95-1, `make mutant-equiv`,
+  runs/bench_mutants.rst). The signoff tool still counts it as a survivor
+  (control 95%).
 - The pending list is empty.
 
 Open:
 
-- The better tests for survivors 15 and 32 of the top's mutant draw (commit
-  `ae4fcdc`) are not yet in a whole sign-off run. With them `make ci` at that
-  commit catches 30 of 30 of the top's draw (control 19 of 20); top-a-relay
-  and top-b-relay, which ran before them, caught 28 of 30.
-- Survivor 95 of the top's control draw (`u_lane6.u_array.row[2].commit_row.peel`
-  stuck at 1 as the condition of `sel_space`'s load) has no better test yet.
-  The control bar is met at 95%.
+- Survivor 95 of the top's control draw has no test that catches it, and
+  its equivalence is not proved with `test_mode` free (that run was
+  undecided after 3,070 s), since with the clock gates open the mutant loads
+  again during COMMIT.
 - A probe without the `!acknowledge_sync` term of `start` in `apb_regs`
   passed the APB reset and register tests, since the core acknowledges
   within one `apb_clk` period at these clocks. No test covers that guard.
-- `make release` has not run on relay-1's databases (`make handoff` has), so
-  no release is declared on the mended RTL. Release 1.0.1 (the same design
-  as release 1.0, rebuilt by one `make signoff`, runs/clean_101.rst) was not
-  declared and is superseded by the fix.
+- Release 1.1 rests on relay-1's databases judged in relay-2, not on one
+  `make signoff` and `make release` from an empty build folder at one
+  commit: relay-1 built them at `b26d09e`, and only the testbench and
+  vectors changed before relay-2. Release 1.0.1 (runs/clean_101.rst) was
+  not declared.
 - Thin margins: revision B's port setup on the links is +4.9 ps (`rec_data`
   into the record classification) and +5.6 ps (`corr_ready`) against the
   595 ps registers, and the top's hold +2.0 ps at FF at both revisions. The
@@ -173,7 +192,9 @@ Open:
   equivalence proof bounded to 24 cycles. The lane's control figure is 95%
   in lane-a-relay, which proved one control mutant equivalent, and 90% in
   lane-b-relay, where mutant 94 survived instead, as in lane-b-101. The
-  cause was not examined further than runs/clean_101.rst.
+  cause was not examined further than runs/clean_101.rst. In relay-2 the
+  figures swapped: 90% in lane-a-relay-2 and lane-a-rel11 (94 and 97
+  survive), 95% in lane-b-relay-2 and lane-b-rel11 (97 survives).
 - The array rows are placed in reverse order of the plan (row 0 at the far
   end), with timing met.
 - The SRAM macros have typical views only; their slow and fast timing is
@@ -195,6 +216,7 @@ Verilog, KLayout and Python 3 with numpy and pytest. Only SIGNOFF PASS from
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions in build/handoff/ |
 | `make checks-sta` | flat timing, flat insertion delay and skew, SLVT share and IR sum over both levels' whole runs |
 | `make four-state`, `make scan-flush` | the four-state RTL run and the shift simulation through every chain |
+| `make mutant-equiv` | formal equivalence runs of the mutants that the benches leave alive, at the lane's ports (scripts/mutant_equiv, runs/bench_mutants.rst), one after another on one thread, about an hour |
 | `make model-test`, `make cases` | the reference model's tests, and the testbench vectors it writes |
 | `make lane-final`, `make lane-views` | the lane to GDS, then its LEF and one Liberty view a corner, each in a session of its own |
 | `make lane-timing TIMING_STAGE=6_final TIMING_REV=b` | the routed lane's setup at the revision B period |
