@@ -694,3 +694,20 @@ every SRAM content; lane 6 of the top is that lane. It is not proved with
 ``test_mode`` free, and the RTL has no scan chains, so shift is not covered.
 The signoff tool's mutants check still counts it as a survivor (control 19 of
 20, 95%, in top-a-rel11 and top-b-rel11).
+
+``make mutant-equiv`` with the functional-mode switch (equiv-all-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the switch was added to harness.sv and run.sh, ``make mutant-equiv``
+(commit ``4b8195f``'s scripts, work folder outside the build) ran all four
+cases one after another on one thread. The three earlier cases read the
+harness without ``FUNC_ONLY``, as before, and gave their earlier verdicts::
+
+    mutant-equiv: lane1_array_gate: BOUNDED (24 cycles from reset, not a full proof), 1554 s
+    mutant-equiv: lane8_ingress_access: PROVED, 788 s
+    mutant-equiv: lane97_even_enable: PROVED, 736 s
+    mutant-equiv: top95_peel_row2: PROVED, 670 s
+
+Its exit status was not captured; the log holds no make error line. run.sh
+counts a bounded verdict as passing, so
+number 1 stays a survivor checked to 24 cycles, as above.

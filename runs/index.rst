@@ -80,6 +80,7 @@ top-a-rel11                8       sign-off   +59.3 (A)   0        +2.0    0    
 lane-b-rel11               8       sign-off   +139.8      0        +10.8   0         0    5,818        release_11.rst
 top-b-rel11                8       sign-off   +17.6       0        +2.0    0         0    2,925        release_11.rst
 equiv-95-1                 8       RTL        -           -        -       -         -    -            bench_mutants.rst
+equiv-all-2                8       RTL        -           -        -       -         -    -            bench_mutants.rst
 =========================  ======  =========  ==========  =======  ======  ========  ===  ===========  ==========================
 
 Hold is the worst over both corners at the revision A period, from
@@ -136,4 +137,5 @@ Rows of relay-2: the whole runs with ``--record``, the own checks and the
 release runs of release 1.1, on relay-1's databases with the testbench of
 ``ae4fcdc`` (runs/release_11.rst). Every figure equals relay-1's but the
 mutant figures. equiv-95-1 is the formal equivalence run of the top's
-control survivor 95 at the lane's ports.
+control survivor 95 at the lane's ports, and equiv-all-2 ``make
+mutant-equiv`` with all four cases.

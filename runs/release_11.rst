@@ -31,7 +31,10 @@ sampled.
 
 The files that any stage reads are the same at ``3ea363d`` and at the commit
 that records this run, which changes documents, this record and the mutant
-equivalence scripts (``make mutant-equiv``), which no stage reads.
+equivalence scripts (``make mutant-equiv``), which no stage reads. With the
+clone moved forward to that commit (``8401ece``), ``make signoff`` and then
+``make release-runs`` on the same build folder ran no stage, ended with status
+0 and printed the eight verdicts (runs/relay_2_landing_make.log).
 
 Verdicts
 --------
