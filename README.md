@@ -162,6 +162,12 @@ Open:
   its equivalence is not proved with `test_mode` free (that run was
   undecided after 3,070 s), since with the clock gates open the mutant loads
   again during COMMIT.
+- The testbench's check of an error transfer's wait states allows more
+  than one when the transfer starts within 40 ns of the fall of `rst_n`,
+  which covers the interface specification's count from the port (three
+  `apb_clk` cycles before the setup phase), but its comment still speaks of
+  the core reset arriving while the transfer waits. The comment is left
+  as it is, since any testbench change runs every sign-off run again.
 - A probe without the `!acknowledge_sync` term of `start` in `apb_regs`
   passed the APB reset and register tests, since the core acknowledges
   within one `apb_clk` period at these clocks. No test covers that guard.
@@ -188,8 +194,9 @@ Open:
   than the plan's 430 x 220 um. No window depth from 8 to 16 comes near
   26,000 (runs/trial_synthesis.rst).
 - Mutants 1 and 8 of the lane's draw (and 97 of its control draw) survive
-  and change no output, as argued in runs/bench_mutants.rst; one has an
-  equivalence proof bounded to 24 cycles. The lane's control figure is 95%
+  and change no output, as argued in runs/bench_mutants.rst: 8 and 97 are
+  proved equivalent at the lane's ports, and 1 is checked only to 24 cycles
+  from reset (`make mutant-equiv`). The lane's control figure is 95%
   in lane-a-relay, which proved one control mutant equivalent, and 90% in
   lane-b-relay, where mutant 94 survived instead, as in lane-b-101. The
   cause was not examined further than runs/clean_101.rst. In relay-2 the
